@@ -35,19 +35,28 @@ proc global_route_overflow {text} {
   return $total
 }
 
+# The route runs a bounded number of congestion iterations and keeps whatever overflow is left,
+# so that detailed routing and sign-off show what it costs. The overflow is written to its own
+# report, which the run record and the pending list take their figure from.
+set congestion_iterations 30
 proc route_global {report args} {
-  global report_dir
-  tee -variable text [list global_route -verbose {*}$args]
+  global report_dir congestion_iterations
+  tee -variable text [list global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations {*}$args]
   set handle [open $report_dir/$report w]
   puts $handle $text
   close $handle
   set overflow [global_route_overflow $text]
+  set handle [open $report_dir/route_overflow.txt a]
+  puts $handle "$report $overflow"
+  close $handle
   if {$overflow > 0} {
-    error "global route leaves $overflow overflow, see $report_dir/$report"
+    utl::warn FLW 31 "global route leaves $overflow overflow, see $report_dir/$report"
   }
+  return $overflow
 }
 
 # global route
+file delete $report_dir/route_overflow.txt
 pin_access
 route_global route_global.rpt -congestion_report_file $report_dir/route_congestion.rpt
 
@@ -56,7 +65,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_tns > $report_dir/route_global_timing.rpt
@@ -68,7 +77,7 @@ repair_timing -setup -setup_margin 0 -repair_tns $repair_endpoints_pct -max_iter
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_tns >> $report_dir/route_global_timing.rpt

@@ -1,6 +1,9 @@
 include = "signoff/ipred.limits.toml"
 design = "design.json"
 
+# About 200,000 placed cells: every tool gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/ipred/1_synth.v"
 odb = "build/ipred/8_final.odb"

@@ -5,8 +5,9 @@ load_stage 7_eco
 set_propagated_clock [all_clocks]
 set block [current_block]
 
-# Fill with filler cells only: decaps added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill with filler cells only: decaps added after routing can break spacing to wires. The
+# placer fills each threshold type with its own fillers, so both the LVT and SLVT ones are given.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose -report_file_name $report_dir/finish_check.rpt
 
 # every site of every row covered

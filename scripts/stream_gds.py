@@ -33,6 +33,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
+# Every LEF macro is drawn from its LEF first, even one that names a FOREIGN cell, so that a
+# macro with no layout keeps its pins and outline. Cells with a layout are replaced below.
+options.lefdef_config.macro_resolution_mode = 1
+
 layout = pya.Layout()
 layout.read(settings["in_def"], options)
 top = layout.cell(settings["top"])

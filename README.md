@@ -79,7 +79,7 @@ cells while the requirement plans about 50,000.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, integration notes, verification plan, design review |
+| `doc/` | specification (`plan.rst`), interface, integration notes, the line buffer map, verification plan, design review |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | cases written by the generator, and inputs that the project's own checks must refuse |

@@ -189,16 +189,24 @@ arrives at the port in cycle X, the loop runs as follows.
 
 The loop is X + 5 cycles, 7 at X = 2. The boundary beat takes the early offer that angular jobs
 use: the next job must be built and hold the array, waiting only for the two beats of its
-predecessor, when the first of them is written back. A job whose build ends later loads its
-boundary from the array a cycle after the last beat. The build of a MIP job starts when the job
-before it is done, so it has about one loop to finish. To fit, a MIP job whose lines are available
-in full reads no corner, which its boundary does not contain, and its top line starts at the first
-unit. The array is released in the cycle after the last boundary beat is loaded.
+predecessor, when the first of them is written back. A MIP job whose build ends in the cycle of
+that first beat takes it too, provided the build left no deferred fill run, because the builder
+then arms the landing of the second beat itself. A job whose build ends later loads its boundary
+from the array a cycle after the last beat, and its loop is 8 cycles. The build of a MIP job starts
+when the job before it is done. When that job's boundary leaves at once, the next build has 6
+cycles until the first beat, and it needs 4 or 5 without a store read and 6 with one. To fit, a MIP
+job whose lines are available in full reads no corner, which its boundary does not contain, and its
+top line starts at the first unit. The array is released in the cycle after the last boundary beat
+is loaded.
 
-The bench's ``mip`` run measures 8.01 cycles a block with its MIP unit at X = 2 and measured 7.91
-with an earlier stand-in at X = 3. Both figures include the chroma blocks that fall inside the
-chain. Why the shorter MIP latency does not shorten the chain has not been traced; a build that
-ends too late for the early offer at X = 2 is the likely cause.
+The bench's ``mip`` run measures 7.88 cycles a block with its MIP unit at X = 2. The figure was
+8.01 while a MIP build had to end a cycle before the first beat, and then 126 of the 256 blocks
+that read their predecessor took 8 cycles (most of them the second block of a quad, whose top line
+comes from the store). Now 207 of them take 7 cycles and 49 take 8, since their store read waits
+behind the write-back writes and the build ends after the first beat. Blocks that do not read
+their predecessor mostly take 4 to 6 cycles. The chain covers two CTUs, and the step between them
+takes 797 cycles for the chroma TUs of the first CTU, the CTU copy and the region start of the
+second. Without that step the MIP blocks average 6.34 cycles (6.46 before).
 
 An all-MIP 4x4 area at 7 cycles a block runs below 2.82 samples per cycle. Reaching X + 4 would
 need the array select to feed the output skid buffer directly, without the boundary register, and

@@ -281,6 +281,12 @@ A MIP job whose lines are fully available skips the corner reads and leaves the 
 the reference array with older samples. The boundary never reads them, and no other reader exists
 today.
 
+A MIP build that ends in the cycle of its producer's first beat arms the second beat's landing
+itself, only when the build left no deferred fill run and the second beat's mapping is valid. The
+bench never reaches that cycle with a run or without the mapping, so removing either check goes
+unnoticed. A second beat that comes late after such an arming is seen only when the ``mip`` case is
+played with random gaps, which no bench run does.
+
 Copies of a register that exist only to split its fanout must differ in their inputs or all carry
 ``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The two
 reset synchronizers of the core are identical in this way and are merged, so the four-state case

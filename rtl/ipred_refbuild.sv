@@ -950,6 +950,8 @@ module ipred_refbuild
   logic       early_beat;
   logic       early;
   logic       early_mip;
+  logic       early_mip_done;
+  logic       early_open;
   logic       early_armed;
 
   always_ff @(posedge clk) begin
@@ -983,11 +985,28 @@ module ipred_refbuild
   assign early = early_beat && !read_busy && holder.build == BUILD_ANGULAR;
   assign early_mip = early_beat && holder.build == BUILD_MIP;
 
+  // A MIP build that reads a store unit ends in the cycle of its producer's
+  // first beat, a cycle too late for the registered early_ready, and the loop
+  // would then take 8 cycles. Such a build arms the landing itself when it
+  // leaves no deferred run, with early_open standing in for the second beat's
+  // mapping being valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_open <= 1'b0;
+    end else begin
+      early_open <= second_valid && array_state != ARRAY_FREE && !gain;
+    end
+  end
+
+  assign early_mip_done = early_open && runs_idle && holder.build == BUILD_MIP && array_state == ARRAY_BUILD
+                          && build_done && hold_ok && holder_pending == FLIGHT'(1) << flight_write_pointer
+                          && wb_started && !writeback.last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       early_armed <= 1'b0;
     end else begin
-      early_armed <= (early && !transfer) || early_mip;
+      early_armed <= (early && !transfer) || early_mip || early_mip_done;
     end
   end
 

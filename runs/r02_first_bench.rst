@@ -122,6 +122,11 @@ Later runs of the same bench, all twelve passing:
      - 7.00
      - 1.575
      - 2.548, 8.01
+   * - 1620942 (a MIP build that ends with the first beat arms the landing)
+     - 3.609
+     - 7.00
+     - 1.575
+     - 2.582, 7.88
 
 MIP stand-in at the latency limit
 ---------------------------------

@@ -985,7 +985,7 @@ module ipred_refbuild
   assign early = early_beat && !read_busy && holder.build == BUILD_ANGULAR;
   assign early_mip = early_beat && holder.build == BUILD_MIP;
 
-  // A MIP build that reads a store unit ends in the cycle of its producer's
+  // A MIP build that reads a store unit can end in the cycle of its producer's
   // first beat, a cycle too late for the registered early_ready, and the loop
   // would then take 8 cycles. Such a build arms the landing itself when it
   // leaves no deferred run, with early_open standing in for the second beat's

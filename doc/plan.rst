@@ -142,10 +142,16 @@ The neighbour store's write queues hold four entries each. While a queue and the
 write-back register leave room for fewer than two more, the store drops its ready, and
 ``ipred_recon`` keeps its next summed beat in the write-back register until the ready returns.
 The beat then leaves in the same cycle as it would have if the sum had waited. The ready reaches
-only that hold, not the prediction readies or the register enables across the block. A queue
-fills when its head waits for the capture reads of its own TU, which happens when the first beat
-of a TU already finishes units (a 32x1 ISP subpartition pushes five entries into one queue in
-four beats). The stall does not show in the workload or dependent figures.
+only that hold, not the prediction readies or the register enables across the block. Which NH and
+NV words a beat finishes in each macro is decided in ``ipred_recon`` as it sums the beat and
+registered with the stores' copy of the beat, so the ready and the queue slot selects start from
+flops. A queue fills when its head waits for the capture reads of its own TU, which happens when
+the first beat of a TU already finishes units (a 32x1 ISP subpartition pushes five entries into
+one queue in four beats). The stall does not show in the workload or dependent figures.
+
+A chroma TU scaled by LMCS takes its first residual one cycle after the residual tracker reaches
+it, because its scale factor is picked from the luma bin in a register stage of its own. The
+workload figure drops from 3.608 to 3.605.
 
 Inter luma predictions are mapped forward in two stages ahead of the sum, first the table entries
 of each sample's bin and then the product, so a TU that needs the mapping starts a cycle later

@@ -314,6 +314,8 @@ module ipred #(
   logic                        writeback_cclm_valid;
   writeback_t                  writeback;
   writeback_t                  writeback_store;
+  logic [1:0][1:0]             writeback_store_nh;
+  logic [1:0][1:0]             writeback_store_nv;
   writeback_t                  writeback_cclm;
   logic                        writeback_ready;
   logic                        bound_core_valid;
@@ -390,6 +392,8 @@ module ipred #(
     .writeback_store_valid    (writeback_store_valid),
     .writeback                (writeback),
     .writeback_store          (writeback_store),
+    .writeback_store_nh       (writeback_store_nh),
+    .writeback_store_nv       (writeback_store_nv),
     .writeback_ready          (writeback_ready)
   );
 
@@ -499,6 +503,8 @@ module ipred #(
     .writeback_cclm_valid  (writeback_cclm_valid),
     .writeback             (writeback),
     .writeback_store       (writeback_store),
+    .writeback_store_nh    (writeback_store_nh),
+    .writeback_store_nv    (writeback_store_nv),
     .writeback_cclm        (writeback_cclm),
     .writeback_ready       (writeback_ready),
     .recon_valid           (recon_core_valid),

@@ -15,6 +15,8 @@ module ipred_nbstore
   // write-back from reconstruction, and room for the beat after the current one
   input  logic              writeback_valid,
   input  writeback_t        writeback,
+  input  logic [1:0][1:0]   writeback_nh,
+  input  logic [1:0][1:0]   writeback_nv,
   output logic              writeback_ready,
 
   // corner captures of each TU, in TU order
@@ -161,19 +163,20 @@ module ipred_nbstore
   end
 
   // ---------------------------------------------------------------------------
-  // The beat comes straight from the reconstruction's write-back register; the
-  // first sample of its TU is kept for its later beats.
+  // The beat comes straight from the reconstruction's write-back register. The
+  // first sample of its TU is kept for its later beats; between TUs the copy
+  // follows the register, so that the valid does not reach it.
 
   logic [6:0] tu_x;
   logic [6:0] tu_y;
   logic [6:0] beat_tu_x;
   logic [6:0] beat_tu_y;
 
-  assign beat_tu_x = first_beat ? writeback.x : tu_x;
-  assign beat_tu_y = first_beat ? writeback.y : tu_y;
+  assign beat_tu_x = in_tu ? tu_x : writeback.x;
+  assign beat_tu_y = in_tu ? tu_y : writeback.y;
 
   always_ff @(posedge clk) begin
-    if (first_beat) begin
+    if (!in_tu) begin
       tu_x <= writeback.x;
       tu_y <= writeback.y;
     end
@@ -185,8 +188,6 @@ module ipred_nbstore
   logic [6:0]      width;
   logic [6:0]      height;
   logic [7:0]      tu_bottom;
-  logic            bottom_rows;
-  logic            row_end;
   logic [4:0]      group;
   logic [4:0]      row_group;
   logic [1:0]      residue;
@@ -210,8 +211,6 @@ module ipred_nbstore
   assign one_wide = writeback.log2_width == 3'd0;
   assign column = writeback.x[1:0];
   assign group_end = column + 2'(width) == 2'd0;
-  assign bottom_rows = writeback.log2_height < 3'd2 || {1'b0, writeback.y} + 8'd4 >= tu_bottom;
-  assign row_end = {1'b0, writeback.x} + 8'd8 == {1'b0, beat_tu_x} + {1'b0, width};
 
   // a subpartition that leaves part of a unit for a later one
   assign partial = luma && (wide || four_wide ? tu_bottom[1:0] != 2'b00 : !group_end);
@@ -321,11 +320,12 @@ module ipred_nbstore
   // The units of the beat's two halves, completed with the beat's own samples,
   // and the words they finish. A wide beat's halves are its two groups, a
   // one-wide beat's its two row groups; a two-wide beat finishes the unit of
-  // its row group's half, a 4-wide beat the unit of half 0.
+  // its row group's half, a 4-wide beat the unit of half 0. Which words a half
+  // finishes in which macro comes with the beat, decided by the reconstruction
+  // as it sums the beat, so that the ready and the slot selects start from
+  // flops.
 
   logic [1:0][15:0][9:0] units;
-  logic [1:0]            unit_nh;
-  logic [1:0]            unit_nv;
   logic [1:0][4:0]       unit_group;
   logic [1:0][4:0]       unit_row_group;
 
@@ -350,52 +350,23 @@ module ipred_nbstore
     end
   end
 
-  always_comb begin
-    logic last_rows;
-    unit_group = {wide ? group + 5'd1 : group, group};
-    unit_row_group = {one_wide ? row_group + 5'd1 : row_group, row_group};
-    unit_nh = '0;
-    unit_nv = '0;
-    last_rows = {1'b0, writeback.y} + (four_wide ? 8'd2 : 8'd1) == tu_bottom;
-    if (luma && wide) begin
-      // the last row of the bottom unit finishes two NH units, at the right edge an NV unit
-      unit_nh = {2{bottom_rows && residue == 2'd3}};
-      unit_nv[1] = row_end && residue == 2'd3;
-    end else if (luma && four_wide) begin
-      // 4-wide beats are two rows
-      unit_nh[0] = residue[1] && bottom_rows;
-      unit_nv[0] = residue[1];
-    end else if (luma && one_wide) begin
-      // narrow subpartitions: the last one of a group finishes NV units, and on the bottom row group the NH unit
-      unit_nv = {2{group_end}};
-      unit_nh[1] = group_end && {1'b0, writeback.y} + 8'd8 == tu_bottom;
-    end else if (luma) begin
-      unit_nv[row_group[0]] = group_end;
-      unit_nh[row_group[0]] = group_end && {1'b0, writeback.y} + 8'd4 == tu_bottom;
-    end else begin
-      // chroma: the last row goes to NH, the last column to NV
-      unit_nh = {wide && last_rows, last_rows};
-      unit_nv[wide] = four_wide ? residue[1] : (row_end && residue == 2'd3);
-    end
-    unit_nh &= {2{writeback_valid}};
-    unit_nv &= {2{writeback_valid}};
-  end
+  assign unit_group = {wide ? group + 5'd1 : group, group};
+  assign unit_row_group = {one_wide ? row_group + 5'd1 : row_group, row_group};
 
-  // each half pushes at most one entry to each macro
+  // Each half pushes at most one entry to each macro. The entries and the
+  // slot selects are formed without the valid, which only enables the pushes.
   logic   [1:0][1:0] push;
+  logic   [1:0][1:0] takes;
   write_t [1:0][1:0] word;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int half = 0; half < 2; half++) begin
-        logic nh_here;
-        logic nv_here;
-        nh_here = unit_nh[half] && unit_group[half][0] == bank[0];
-        nv_here = unit_nv[half] && unit_row_group[half][0] == bank[0];
-        push[bank][half] = nh_here || nv_here;
+        takes[bank][half] = writeback_nh[bank][half] || writeback_nv[bank][half];
+        push[bank][half] = writeback_valid && takes[bank][half];
         word[bank][half].unit = units[half];
-        word[bank][half].nh = nh_here;
-        word[bank][half].nv = nv_here;
+        word[bank][half].nh = writeback_nh[bank][half];
+        word[bank][half].nv = writeback_nv[bank][half];
         word[bank][half].nh_address = nh_address(writeback.cidx, unit_group[half]);
         word[bank][half].nv_address = nv_address(writeback.cidx, unit_row_group[half]);
         word[bank][half].tag = tu_tag[3:0];
@@ -482,12 +453,12 @@ module ipred_nbstore
       logic   take_second;
       write_t entry;
 
-      assign take_first = push[bank][0] && queue_tail[bank] == 2'(slot);
-      assign take_second = push[bank][1] && queue_tail[bank] + 2'(push[bank][0]) == 2'(slot);
+      assign take_first = takes[bank][0] && queue_tail[bank] == 2'(slot);
+      assign take_second = takes[bank][1] && queue_tail[bank] + 2'(takes[bank][0]) == 2'(slot);
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (take_first || take_second),
+        .enable      (writeback_valid && (take_first || take_second)),
         .test_enable (test_enable),
         .gated_clk   (slot_clock)
       );

@@ -49,6 +49,8 @@ module ipred_recon
   output logic                 writeback_cclm_valid,
   output writeback_t           writeback,
   output writeback_t           writeback_store,
+  output logic [1:0][1:0]      writeback_store_nh,
+  output logic [1:0][1:0]      writeback_store_nv,
   output writeback_t           writeback_cclm,
   input  logic                 writeback_ready,
 
@@ -76,7 +78,7 @@ module ipred_recon
     logic       coded;
     logic       mapped;
     logic       chroma_scale;
-    logic [3:0] scale_bin;
+    logic [15:0] below_bins;
   } queue_entry_t;
 
   // Bins of CODING to search, and the bin of a value above them all, which is
@@ -96,29 +98,25 @@ module ipred_recon
   end
 
   // LMCS bin of a mapped luma value, one-hot, as the first searched bin whose
-  // upper pivot lies above the value
-  function automatic logic [15:0] inverse_bin(input logic [9:0] value);
+  // upper pivot lies above the value. The compares are made as the TU is
+  // queued and the bin is picked from them later.
+  function automatic logic [15:0] compare_pivots(input logic [9:0] value);
     logic [15:0] below;
-    logic [15:0] first;
-    logic        seen;
     for (int i = 0; i < 16; i++) begin
       below[i] = search_bins[i] && {1'b0, value} < lmcs_pivot[i + 1];
     end
+    return below;
+  endfunction
+
+  function automatic logic [15:0] inverse_bin(input logic [15:0] below);
+    logic [15:0] first;
+    logic        seen;
     seen = 1'b0;
     for (int i = 0; i < 16; i++) begin
       first[i] = below[i] && !seen;
       seen = seen || below[i];
     end
     return seen ? first : above_bins;
-  endfunction
-
-  function automatic logic [3:0] encode_bin(input logic [15:0] bin);
-    logic [3:0] index;
-    index = '0;
-    for (int i = 0; i < 16; i++) begin
-      index = index | (4'(i) & {4{bin[i]}});
-    end
-    return index;
   endfunction
 
   // table entries picked by a one-hot bin
@@ -172,11 +170,13 @@ module ipred_recon
   logic [8:0]         residual_count;
   logic               residual_take;
   logic               residual_last;
+  logic               residual_settled;
   logic               saturated_clk;
   logic               saturated_valid;
   logic               saturated_push;
   logic [7:0]         saturated_sign;
   logic [7:0][5:0][2:0] saturated_digit;
+  logic [15:0]        chroma_factor;
   logic [15:0]        residual_factor;
   logic [3:0][15:0]   saturated_var_scale;
   logic [3:0][17:0]   saturated_var_scale3;
@@ -236,6 +236,10 @@ module ipred_recon
   logic [2:0]         store_log2_width;
   logic [2:0]         store_log2_height;
   logic               store_last;
+  logic [1:0][1:0]    finish_nh;
+  logic [1:0][1:0]    finish_nv;
+  logic [1:0][1:0]    store_nh;
+  logic [1:0][1:0]    store_nv;
   logic [2:0]         cclm_log2_width;
   logic [2:0]         cclm_log2_height;
   logic               wb_valid;
@@ -266,7 +270,7 @@ module ipred_recon
     coded: tu_info.coded,
     mapped: lmcs_enable && tu_info.cidx == 2'd0 && tu_info.unit == UNIT_EXTERNAL && tu_info.source == SOURCE_INTER,
     chroma_scale: tu_info.chroma_scale,
-    scale_bin: encode_bin(inverse_bin(tu_info.luma_average))
+    below_bins: compare_pivots(tu_info.luma_average)
   };
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
@@ -290,7 +294,8 @@ module ipred_recon
   assign residual_last = residual_count == last_beat(residual_entry.log2_width, residual_entry.log2_height);
   assign saturated_push = saturated_valid && scaled_count != 2'd2;
   assign residual_ready = residual_pending && residual_entry.coded && !residual_entry.picture_end
-                          && (!saturated_valid || saturated_push);
+                          && (!saturated_valid || saturated_push)
+                          && (residual_settled || !residual_entry.chroma_scale);
   assign residual_take = residual_valid && residual_ready;
   assign residual_step = (residual_pending && (!residual_entry.coded || residual_entry.picture_end))
                          || (residual_take && residual_last);
@@ -310,6 +315,14 @@ module ipred_recon
   always_ff @(posedge clk) begin
     if (residual_entry_load) begin
       residual_entry <= residual_entry_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      residual_settled <= 1'b0;
+    end else begin
+      residual_settled <= !residual_entry_load;
     end
   end
 
@@ -364,15 +377,16 @@ module ipred_recon
     end
   end
 
-  // Chroma factor and three times it. Residuals that are not scaled take the
-  // factor 2048, which gives back the magnitude.
-  always_comb begin
-    if (residual_entry.chroma_scale) begin
-      residual_factor = pick_16(lmcs_chroma_scale, 16'd1 << residual_entry.scale_bin);
-    end else begin
-      residual_factor = 16'd2048;
-    end
+  // Chroma factor, from the bin of the TU's luma average. Residuals that are
+  // not scaled take the factor 2048, which gives back the magnitude. The bin
+  // and its table entry are too long to follow the entry's load in the same
+  // cycle, so the entry is registered and a scaled TU takes its first
+  // residual a cycle after its entry is loaded.
+  always_ff @(posedge clk) begin
+    chroma_factor <= pick_16(lmcs_chroma_scale, inverse_bin(residual_entry.below_bins));
   end
+
+  assign residual_factor = residual_entry.chroma_scale ? chroma_factor : 16'd2048;
 
   // one copy per lane pair, kept apart in synthesis, to keep the multiples' fanout local
   for (genvar pair = 0; pair < 4; pair++) begin : g_factor
@@ -721,8 +735,72 @@ module ipred_recon
     writeback.last <= sum_last;
   end
 
-  // The stores decode the beat's position for their ready, so they get a copy
-  // of it of their own, kept apart in synthesis. The samples are shared.
+  // Neighbour store words that the beat finishes, for each macro and half of
+  // the beat. They are decided here, a cycle before the stores see the beat,
+  // because the stores' ready and their queue slot selects depend on them.
+  // Columns are multiples of 8, so the beat's low x bits are the TU's.
+  always_comb begin
+    logic       luma;
+    logic       wide;
+    logic       four_wide;
+    logic       one_wide;
+    logic [2:0] low_y;
+    logic [1:0] residue;
+    logic [6:0] rows_left;
+    logic       bottom_rows;
+    logic       row_end;
+    logic       last_rows;
+    logic       group_end;
+    logic [1:0] nh;
+    logic [1:0] nv;
+    logic [1:0] nh_bank;
+    logic [1:0] nv_bank;
+    luma = sum_entry.cidx == 2'd0;
+    wide = sum_entry.log2_width > 3'd2;
+    four_wide = sum_entry.log2_width == 3'd2;
+    one_wide = sum_entry.log2_width == 3'd0;
+    low_y = sum_entry.y[2:0] + row[2:0];
+    residue = low_y[1:0];
+    rows_left = 7'(8'd1 << sum_entry.log2_height) - row;
+    bottom_rows = sum_entry.log2_height < 3'd2 || rows_left <= 7'd4;
+    row_end = wide && column == 7'((8'd1 << sum_entry.log2_width) - 8'd8);
+    last_rows = rows_left == (four_wide ? 7'd2 : 7'd1);
+    group_end = sum_entry.x[1:0] + 2'(3'd1 << sum_entry.log2_width) == 2'd0;
+    nh = '0;
+    nv = '0;
+    if (luma && wide) begin
+      // the last row of the bottom unit finishes two NH units, at the right edge an NV unit
+      nh = {2{bottom_rows && residue == 2'd3}};
+      nv[1] = row_end && residue == 2'd3;
+    end else if (luma && four_wide) begin
+      // 4-wide beats are two rows
+      nh[0] = residue[1] && bottom_rows;
+      nv[0] = residue[1];
+    end else if (luma && one_wide) begin
+      // narrow subpartitions: the last one of a group finishes NV units, and on the bottom row group the NH unit
+      nv = {2{group_end}};
+      nh[1] = group_end && rows_left == 7'd8;
+    end else if (luma) begin
+      nv[low_y[2]] = group_end;
+      nh[low_y[2]] = group_end && rows_left == 7'd4;
+    end else begin
+      // chroma: the last row goes to NH, the last column to NV
+      nh = {wide && last_rows, last_rows};
+      nv[wide] = four_wide ? residue[1] : (row_end && residue == 2'd3);
+    end
+    // NH units alternate between the macros by column group, NV units by row group
+    nh_bank = {sum_entry.x[2] ^ wide, sum_entry.x[2]};
+    nv_bank = {low_y[2] ^ one_wide, low_y[2]};
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        finish_nh[bank][half] = nh[half] && nh_bank[half] == bank[0];
+        finish_nv[bank][half] = nv[half] && nv_bank[half] == bank[0];
+      end
+    end
+  end
+
+  // The stores decode the beat's position for their queues, so they get a
+  // copy of it of their own, kept apart in synthesis. The samples are shared.
   (* keep *)
   always_ff @(posedge writeback_clk) begin
     store_cidx <= sum_entry.cidx;
@@ -731,6 +809,8 @@ module ipred_recon
     store_log2_width <= sum_entry.log2_width;
     store_log2_height <= sum_entry.log2_height;
     store_last <= sum_last;
+    store_nh <= finish_nh;
+    store_nv <= finish_nv;
   end
 
   // The CCLM unit reads the beat's size also between beats, so its copy
@@ -761,6 +841,9 @@ module ipred_recon
     last: store_last,
     samples: writeback.samples
   };
+
+  assign writeback_store_nh = store_nh;
+  assign writeback_store_nv = store_nv;
 
   assign recon_valid = wb_valid && !wb_marker;
   assign recon_data = {writeback.cidx, writeback.y, writeback.x, writeback.samples};

@@ -91,6 +91,8 @@ module ipred_refbuild
   input  logic                       writeback_store_valid,
   input  writeback_t                 writeback,
   input  writeback_t                 writeback_store,
+  input  logic [1:0][1:0]            writeback_store_nh,
+  input  logic [1:0][1:0]            writeback_store_nv,
   output logic                       writeback_ready
 );
 
@@ -649,8 +651,9 @@ module ipred_refbuild
                  && job_top_row < $signed({1'b0, flight_bottom[s]}) && {1'b0, flight_top[s]} < job_bottom;
       job_overlap[s] = job_older[s] && flight_cidx[s] == candidate.cidx && (top_hit || left_hit);
       if (job_overlap[s]) begin
-        // a producer whose write-back has started is taken from the bypass while its beats are in the history
-        if (((flight_started[s] || (wb_started && flight_start_pointer == 3'(s))) && (lost[s] || dropping[s]))
+        // A producer whose write-back has started is taken from the bypass while its beats are in the
+        // history. One that starts in this cycle has no beat there yet, so its flag is not needed.
+        if ((flight_started[s] && (lost[s] || dropping[s]))
             || candidate.smooth
             || (candidate.build == BUILD_MIP
                 && 4'(candidate.job_log2_width) + 4'(candidate.job_log2_height) > 4'd4)) begin
@@ -668,6 +671,14 @@ module ipred_refbuild
           count = count + 3'd1;
         end
       end
+    end
+  end
+
+  // a producer whose write-back starts has no beat in the history yet
+  always_ff @(posedge clk) begin
+    if (!rst && wb_started) begin
+      assert (!lost[flight_start_pointer] && !dropping[flight_start_pointer])
+        else $error("ipred_refbuild: flight entry %0d starts its write-back with a lost beat", flight_start_pointer);
     end
   end
 
@@ -1577,6 +1588,8 @@ module ipred_refbuild
     .test_enable     (test_enable),
     .writeback_valid (writeback_store_valid),
     .writeback       (writeback_store),
+    .writeback_nh    (writeback_store_nh),
+    .writeback_nv    (writeback_store_nv),
     .writeback_ready (writeback_ready),
     .info_valid      (flight_push),
     .info_ready      (store_info_ready),

@@ -309,8 +309,9 @@ module ipred #(
   region_luma_t                region_luma;
   logic                        region_luma_done;
   logic                        writeback_valid;
-  logic                        writeback_build_valid;
+  logic [3:0]                  writeback_build_valid;
   logic                        writeback_store_valid;
+  logic                        writeback_store_start;
   logic                        writeback_cclm_valid;
   writeback_t                  writeback;
   writeback_t                  writeback_store;
@@ -390,6 +391,7 @@ module ipred #(
     .writeback_valid          (writeback_valid),
     .writeback_build_valid    (writeback_build_valid),
     .writeback_store_valid    (writeback_store_valid),
+    .writeback_store_start    (writeback_store_start),
     .writeback                (writeback),
     .writeback_store          (writeback_store),
     .writeback_store_nh       (writeback_store_nh),
@@ -500,6 +502,7 @@ module ipred #(
     .writeback_valid       (writeback_valid),
     .writeback_build_valid (writeback_build_valid),
     .writeback_store_valid (writeback_store_valid),
+    .writeback_store_start (writeback_store_start),
     .writeback_cclm_valid  (writeback_cclm_valid),
     .writeback             (writeback),
     .writeback_store       (writeback_store),

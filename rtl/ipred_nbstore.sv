@@ -14,6 +14,7 @@ module ipred_nbstore
 
   // write-back from reconstruction, and room for the beat after the current one
   input  logic              writeback_valid,
+  input  logic              writeback_start,
   input  writeback_t        writeback,
   input  logic [1:0][1:0]   writeback_nh,
   input  logic [1:0][1:0]   writeback_nv,
@@ -119,7 +120,8 @@ module ipred_nbstore
   logic [11:0] tu_tag;
   logic        first_beat;
 
-  assign first_beat = writeback_valid && !in_tu;
+  // the first beat of a TU comes flagged on a valid of its own
+  assign first_beat = writeback_start;
   assign wb_started = first_beat;
 
   always_ff @(posedge clk) begin
@@ -163,20 +165,19 @@ module ipred_nbstore
   end
 
   // ---------------------------------------------------------------------------
-  // The beat comes straight from the reconstruction's write-back register. The
-  // first sample of its TU is kept for its later beats; between TUs the copy
-  // follows the register, so that the valid does not reach it.
+  // The beat comes straight from the reconstruction's write-back register; the
+  // first sample of its TU is kept for its later beats.
 
   logic [6:0] tu_x;
   logic [6:0] tu_y;
   logic [6:0] beat_tu_x;
   logic [6:0] beat_tu_y;
 
-  assign beat_tu_x = in_tu ? tu_x : writeback.x;
-  assign beat_tu_y = in_tu ? tu_y : writeback.y;
+  assign beat_tu_x = first_beat ? writeback.x : tu_x;
+  assign beat_tu_y = first_beat ? writeback.y : tu_y;
 
   always_ff @(posedge clk) begin
-    if (!in_tu) begin
+    if (first_beat) begin
       tu_x <= writeback.x;
       tu_y <= writeback.y;
     end
@@ -819,6 +820,8 @@ module ipred_nbstore
   // queue and capture checks
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (writeback_start == (writeback_valid && !in_tu))
+        else $error("ipred_nbstore: first beat flag %0d disagrees with the TU's beats", writeback_start);
       for (int bank = 0; bank < 2; bank++) begin
         assert (queue_count[bank] + 3'(push[bank][0]) + 3'(push[bank][1]) <= 3'(QUEUE_DEPTH))
           else $error("ipred_nbstore: write queue %0d overflow", bank);

@@ -44,8 +44,9 @@ module ipred_recon
 
   // write-back to the stores, with a valid for each of its consumers
   output logic                 writeback_valid,
-  output logic                 writeback_build_valid,
+  output logic [3:0]           writeback_build_valid,
   output logic                 writeback_store_valid,
+  output logic                 writeback_store_start,
   output logic                 writeback_cclm_valid,
   output writeback_t           writeback,
   output writeback_t           writeback_store,
@@ -236,6 +237,7 @@ module ipred_recon
   logic [2:0]         store_log2_width;
   logic [2:0]         store_log2_height;
   logic               store_last;
+  logic               store_first;
   logic [1:0][1:0]    finish_nh;
   logic [1:0][1:0]    finish_nv;
   logic [1:0][1:0]    store_nh;
@@ -664,7 +666,9 @@ module ipred_recon
 
   // The write-back valid reaches hundreds of enables and selects across the
   // block, so each consumer gets its own copy, kept apart in synthesis: the
-  // builder's control, its build array, its stores, and the CCLM unit.
+  // builder's control, its build array (one copy for its control and one for
+  // each part of the beat it selects against replayed beats), its stores, and
+  // the CCLM unit.
   always_comb begin
     writeback_next = (sum_issue || wb_held) && writeback_ready;
   end
@@ -678,12 +682,14 @@ module ipred_recon
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      writeback_build_valid <= 1'b0;
-    end else begin
-      writeback_build_valid <= writeback_next;
+  for (genvar part = 0; part < 4; part++) begin : g_build_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        writeback_build_valid[part] <= 1'b0;
+      end else begin
+        writeback_build_valid[part] <= writeback_next;
+      end
     end
   end
 
@@ -693,6 +699,16 @@ module ipred_recon
       writeback_store_valid <= 1'b0;
     end else begin
       writeback_store_valid <= writeback_next;
+    end
+  end
+
+  // The stores' valid of a TU's first beat, apart from the valid, for the
+  // builder's early job offer and the stores' capture events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_store_start <= 1'b0;
+    end else begin
+      writeback_store_start <= writeback_next && (wb_held ? store_first : sum_count == '0);
     end
   end
 
@@ -809,6 +825,7 @@ module ipred_recon
     store_log2_width <= sum_entry.log2_width;
     store_log2_height <= sum_entry.log2_height;
     store_last <= sum_last;
+    store_first <= sum_count == '0;
     store_nh <= finish_nh;
     store_nv <= finish_nv;
   end

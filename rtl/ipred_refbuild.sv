@@ -87,8 +87,9 @@ module ipred_refbuild
   // write-back from reconstruction, with copies of its valid for the build array and the stores,
   // and of the beat's position for the stores
   input  logic                       writeback_valid,
-  input  logic                       writeback_build_valid,
+  input  logic [3:0]                 writeback_build_valid,
   input  logic                       writeback_store_valid,
+  input  logic                       writeback_store_start,
   input  writeback_t                 writeback,
   input  writeback_t                 writeback_store,
   input  logic [1:0][1:0]            writeback_store_nh,
@@ -1318,9 +1319,10 @@ module ipred_refbuild
 
   assign restart_due = (replay_start && (broken || (needed & dropping) != '0))
                        || (writeback_valid && replay_mask[HISTORY-1]);
-  assign build_writeback_valid = writeback_build_valid || replay_mask != '0;
+  assign build_writeback_valid = writeback_build_valid[0] || replay_mask != '0;
 
-  // the replayed beat, picked by a one-hot of the oldest beat still to replay
+  // The replayed beat, picked by a one-hot of the oldest beat still to replay.
+  // Each part of the beat is selected by a valid copy of its own.
   always_comb begin
     writeback_t replayed;
     logic       picked;
@@ -1330,7 +1332,21 @@ module ipred_refbuild
       replayed |= {$bits(writeback_t){replay_mask[i] && !picked}} & history[i];
       picked |= replay_mask[i];
     end
-    build_writeback = writeback_build_valid ? writeback : replayed;
+    build_writeback = replayed;
+    if (writeback_build_valid[1]) begin
+      build_writeback.cidx = writeback.cidx;
+      build_writeback.x = writeback.x;
+      build_writeback.y = writeback.y;
+      build_writeback.log2_width = writeback.log2_width;
+      build_writeback.log2_height = writeback.log2_height;
+      build_writeback.last = writeback.last;
+    end
+    if (writeback_build_valid[2]) begin
+      build_writeback.samples[3:0] = writeback.samples[3:0];
+    end
+    if (writeback_build_valid[3]) begin
+      build_writeback.samples[7:4] = writeback.samples[7:4];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1587,6 +1603,7 @@ module ipred_refbuild
     .rst             (rst),
     .test_enable     (test_enable),
     .writeback_valid (writeback_store_valid),
+    .writeback_start (writeback_store_start),
     .writeback       (writeback_store),
     .writeback_nh    (writeback_store_nh),
     .writeback_nv    (writeback_store_nv),

@@ -271,7 +271,23 @@ configuration was taken, with no commit pending, is not tested.
 
 The write-back register of ``ipred_recon`` holds a beat while the stores have no room. The bench
 reaches that state for only a few cycles in any run (at most 4 in ``registers``), so the held beat
-is tested only lightly.
+is tested only lightly. This includes the first-beat valid of a held beat, which the stores' event
+queue and the builder's early offer use.
+
+The stores' first-beat valid and the NH and NV words that a beat finishes are decided in
+``ipred_recon`` and only used in ``ipred_nbstore``. An assertion in the store checks the first-beat
+valid against the TU's beats, and a wrong word shows in the recon beats only when a later TU reads
+it. The assertion that a TU starting its write-back has lost no beat stands for a term that the
+builder's job check no longer has. Both checks run in simulation only.
+
+The four copies of the builder's write-back valid differ only in which part of the beat they
+select against a replayed beat. Swapping two of them is an equivalent change that no test can see.
+
+A chroma TU scaled by LMCS waits a cycle for its registered scale factor. Without that wait the
+bench still passes (``cclm_lmcs``, ``workload``, ``all4x4_single`` and ``registers`` were run),
+because the factor left over from the TU before is almost always that of the same luma average.
+A TU whose average differs from that of the TU before it, with its residual already waiting, would
+be needed to see the difference.
 
 The angular unit advances its issue registers before a job is taken and reloads them when it is
 not, and it takes a job only once the job bus has held still for two cycles. The bench passes with

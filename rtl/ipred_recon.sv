@@ -195,6 +195,7 @@ module ipred_recon
   logic [1:0]         sum_index;
   queue_entry_t       sum_entry;
   queue_entry_t       sum_entry_next;
+  queue_entry_t       sum_step_entry;
   logic               sum_entry_load;
   logic [1:0][4:0]    lane_select;
   logic               sum_pending;
@@ -479,15 +480,18 @@ module ipred_recon
   // The sum tracker's entry is kept in a register of its own, so that the
   // prediction select and the write-back enable start from flops. It takes the
   // entry after it when the tracker steps, or the entry pushed into its slot.
+  // The step follows the predictors' valids, which arrive late, so the entry
+  // after it is picked before the step only chooses between the two.
   always_comb begin
     logic [1:0] next_index;
     next_index = sum_index + 2'd1;
-    sum_entry_load = sum_step || (queue_push && queue_write[1:0] == sum_index);
-    if (sum_step && !(queue_push && queue_write[1:0] == next_index)) begin
-      sum_entry_next = queue[next_index];
+    if (queue_push && queue_write[1:0] == next_index) begin
+      sum_step_entry = queue_input;
     end else begin
-      sum_entry_next = queue_input;
+      sum_step_entry = queue[next_index];
     end
+    sum_entry_load = sum_step || (queue_push && queue_write[1:0] == sum_index);
+    sum_entry_next = sum_step ? sum_step_entry : queue_input;
   end
 
   always_ff @(posedge clk) begin
@@ -499,15 +503,18 @@ module ipred_recon
   // One-hot prediction select and coded flag of the entry, one copy per four
   // lanes and kept apart from the entry in synthesis, so that the wide data
   // selects do not load the handshake logic.
+  function automatic logic [4:0] lane_code(input queue_entry_t entry);
+    logic external;
+    external = entry.unit != UNIT_ANGULAR && entry.unit != UNIT_CCLM;
+    return {entry.unit == UNIT_ANGULAR, entry.unit == UNIT_CCLM, external && !entry.mapped, external && entry.mapped,
+            entry.coded};
+  endfunction
+
   for (genvar half = 0; half < 2; half++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      logic external;
-      external = sum_entry_next.unit != UNIT_ANGULAR && sum_entry_next.unit != UNIT_CCLM;
       if (sum_entry_load) begin
-        lane_select[half] <= {sum_entry_next.unit == UNIT_ANGULAR, sum_entry_next.unit == UNIT_CCLM,
-                              external && !sum_entry_next.mapped, external && sum_entry_next.mapped,
-                              sum_entry_next.coded};
+        lane_select[half] <= sum_step ? lane_code(sum_step_entry) : lane_code(queue_input);
       end
     end
   end

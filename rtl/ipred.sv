@@ -309,11 +309,14 @@ module ipred #(
   region_luma_t                region_luma;
   logic                        region_luma_done;
   logic                        writeback_valid;
-  logic                        writeback_build_valid;
+  logic [3:0]                  writeback_build_valid;
   logic                        writeback_store_valid;
+  logic                        writeback_store_start;
   logic                        writeback_cclm_valid;
   writeback_t                  writeback;
   writeback_t                  writeback_store;
+  logic [1:0][1:0]             writeback_store_nh;
+  logic [1:0][1:0]             writeback_store_nv;
   writeback_t                  writeback_cclm;
   logic                        writeback_ready;
   logic                        bound_core_valid;
@@ -388,8 +391,11 @@ module ipred #(
     .writeback_valid          (writeback_valid),
     .writeback_build_valid    (writeback_build_valid),
     .writeback_store_valid    (writeback_store_valid),
+    .writeback_store_start    (writeback_store_start),
     .writeback                (writeback),
     .writeback_store          (writeback_store),
+    .writeback_store_nh       (writeback_store_nh),
+    .writeback_store_nv       (writeback_store_nv),
     .writeback_ready          (writeback_ready)
   );
 
@@ -496,9 +502,12 @@ module ipred #(
     .writeback_valid       (writeback_valid),
     .writeback_build_valid (writeback_build_valid),
     .writeback_store_valid (writeback_store_valid),
+    .writeback_store_start (writeback_store_start),
     .writeback_cclm_valid  (writeback_cclm_valid),
     .writeback             (writeback),
     .writeback_store       (writeback_store),
+    .writeback_store_nh    (writeback_store_nh),
+    .writeback_store_nv    (writeback_store_nv),
     .writeback_cclm        (writeback_cclm),
     .writeback_ready       (writeback_ready),
     .recon_valid           (recon_core_valid),

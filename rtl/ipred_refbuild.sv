@@ -87,10 +87,13 @@ module ipred_refbuild
   // write-back from reconstruction, with copies of its valid for the build array and the stores,
   // and of the beat's position for the stores
   input  logic                       writeback_valid,
-  input  logic                       writeback_build_valid,
+  input  logic [3:0]                 writeback_build_valid,
   input  logic                       writeback_store_valid,
+  input  logic                       writeback_store_start,
   input  writeback_t                 writeback,
   input  writeback_t                 writeback_store,
+  input  logic [1:0][1:0]            writeback_store_nh,
+  input  logic [1:0][1:0]            writeback_store_nv,
   output logic                       writeback_ready
 );
 
@@ -649,8 +652,9 @@ module ipred_refbuild
                  && job_top_row < $signed({1'b0, flight_bottom[s]}) && {1'b0, flight_top[s]} < job_bottom;
       job_overlap[s] = job_older[s] && flight_cidx[s] == candidate.cidx && (top_hit || left_hit);
       if (job_overlap[s]) begin
-        // a producer whose write-back has started is taken from the bypass while its beats are in the history
-        if (((flight_started[s] || (wb_started && flight_start_pointer == 3'(s))) && (lost[s] || dropping[s]))
+        // A producer whose write-back has started is taken from the bypass while its beats are in the
+        // history. One that starts in this cycle has no beat there yet, so its flag is not needed.
+        if ((flight_started[s] && (lost[s] || dropping[s]))
             || candidate.smooth
             || (candidate.build == BUILD_MIP
                 && 4'(candidate.job_log2_width) + 4'(candidate.job_log2_height) > 4'd4)) begin
@@ -668,6 +672,14 @@ module ipred_refbuild
           count = count + 3'd1;
         end
       end
+    end
+  end
+
+  // a producer whose write-back starts has no beat in the history yet
+  always_ff @(posedge clk) begin
+    if (!rst && wb_started) begin
+      assert (!lost[flight_start_pointer] && !dropping[flight_start_pointer])
+        else $error("ipred_refbuild: flight entry %0d starts its write-back with a lost beat", flight_start_pointer);
     end
   end
 
@@ -1326,9 +1338,10 @@ module ipred_refbuild
 
   assign restart_due = (replay_start && (broken || (needed & dropping) != '0))
                        || (writeback_valid && replay_mask[HISTORY-1]);
-  assign build_writeback_valid = writeback_build_valid || replay_mask != '0;
+  assign build_writeback_valid = writeback_build_valid[0] || replay_mask != '0;
 
-  // the replayed beat, picked by a one-hot of the oldest beat still to replay
+  // The replayed beat, picked by a one-hot of the oldest beat still to replay.
+  // Each part of the beat is selected by a valid copy of its own.
   always_comb begin
     writeback_t replayed;
     logic       picked;
@@ -1338,7 +1351,21 @@ module ipred_refbuild
       replayed |= {$bits(writeback_t){replay_mask[i] && !picked}} & history[i];
       picked |= replay_mask[i];
     end
-    build_writeback = writeback_build_valid ? writeback : replayed;
+    build_writeback = replayed;
+    if (writeback_build_valid[1]) begin
+      build_writeback.cidx = writeback.cidx;
+      build_writeback.x = writeback.x;
+      build_writeback.y = writeback.y;
+      build_writeback.log2_width = writeback.log2_width;
+      build_writeback.log2_height = writeback.log2_height;
+      build_writeback.last = writeback.last;
+    end
+    if (writeback_build_valid[2]) begin
+      build_writeback.samples[3:0] = writeback.samples[3:0];
+    end
+    if (writeback_build_valid[3]) begin
+      build_writeback.samples[7:4] = writeback.samples[7:4];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1595,7 +1622,10 @@ module ipred_refbuild
     .rst             (rst),
     .test_enable     (test_enable),
     .writeback_valid (writeback_store_valid),
+    .writeback_start (writeback_store_start),
     .writeback       (writeback_store),
+    .writeback_nh    (writeback_store_nh),
+    .writeback_nv    (writeback_store_nv),
     .writeback_ready (writeback_ready),
     .info_valid      (flight_push),
     .info_ready      (store_info_ready),

@@ -1285,8 +1285,12 @@ module ipred_angular
     .gated_clk   (dc_clk)
   );
 
+  // The value of a finished sum is kept beside the total, so a later beat only selects it.
+  logic [9:0] dc_held;
+
   always_ff @(posedge dc_clk) begin
     dc_total <= dc_next;
+    dc_held <= 10'(dc_next >> p3_dc_log2);
   end
 
   // TR = top[W + 1 + r] and BL = left[H + 1 + r]: from the corner pass, or from the first beat's windows
@@ -1327,8 +1331,10 @@ module ipred_angular
   // ---------------------------------------------------------------------------------------
   // P3: DC value
 
+  // A beat that adds is the first of a block, so its sum is the whole total. The sums of DC
+  // passes are never predicted from.
   always_comb begin
-    dc_value = 10'((p3_dc_adds ? dc_next : dc_total) >> p3_dc_log2);
+    dc_value = p3_dc_adds ? 10'({2'd0, p3_dc_sum} >> p3_dc_log2) : dc_held;
   end
 
   // ---------------------------------------------------------------------------------------

@@ -257,17 +257,21 @@ module ipred_angular_lane #(
   logic [1:0]       p3_kind;
   logic [2:0]       p3_pdpc;
   logic [3:0][1:0][15:0] p3_product;
-  logic             p3_negate;
+  logic [3:0]       p3_negate;
   logic signed [10:0] p3_side;
   logic [9:0]       p3_top;
   logic [3:0]       p3_weight_first;
   logic [3:0]       p3_weight_second;
 
+  // one negate copy per inverted carry-save vector
   (* keep *)
   always_ff @(posedge clk) begin
     p3_kind <= p2_kind;
     p3_pdpc <= p2_pdpc;
-    p3_negate <= p2_negate;
+    p3_negate[0] <= p2_negate;
+    p3_negate[1] <= p2_negate;
+    p3_negate[2] <= p2_negate;
+    p3_negate[3] <= p2_negate;
   end
 
   always_ff @(posedge clk) begin
@@ -287,11 +291,11 @@ module ipred_angular_lane #(
     total = $signed({4'b0, p3_product[1][1]}) + $signed({4'b0, p3_product[1][0]})
           + $signed({4'b0, p3_product[2][1]}) + $signed({4'b0, p3_product[2][0]})
           + (p3_kind == KIND_PLANAR ? 20'sd64 : 20'sd32)
-          + $signed({4'b0, p3_negate ? ~p3_product[0][1] : p3_product[0][1]})
-          + $signed({4'b0, p3_negate ? ~p3_product[0][0] : p3_product[0][0]})
-          + $signed({4'b0, p3_negate ? ~p3_product[3][1] : p3_product[3][1]})
-          + $signed({4'b0, p3_negate ? ~p3_product[3][0] : p3_product[3][0]})
-          + (p3_negate ? -20'sd262140 : 20'sd0);
+          + $signed({4'b0, p3_negate[0] ? ~p3_product[0][1] : p3_product[0][1]})
+          + $signed({4'b0, p3_negate[1] ? ~p3_product[0][0] : p3_product[0][0]})
+          + $signed({4'b0, p3_negate[2] ? ~p3_product[3][1] : p3_product[3][1]})
+          + $signed({4'b0, p3_negate[3] ? ~p3_product[3][0] : p3_product[3][0]})
+          + (p3_negate[0] ? -20'sd262140 : 20'sd0);
     rounded = p3_kind == KIND_PLANAR ? total >>> 7 : total >>> 6;
     if (p3_kind == KIND_DC) begin
       prediction = dc_value;
@@ -321,37 +325,39 @@ module ipred_angular_lane #(
     subtract_second = !p3_weight_second[3];
   end
 
-  // P3 to P4
-  logic [2:0]         p4_pdpc;
+  // P3 to P4, the PDPC shifts decoded one-hot (all zero when the term is not subtracted)
+  logic               p4_filter;
   logic [9:0]         p4_prediction;
   logic signed [17:0] p4_known;
-  logic               p4_subtract_first;
-  logic               p4_subtract_second;
-  logic [2:0]         p4_shift_first;
-  logic [2:0]         p4_shift_second;
+  logic [5:0]         p4_shift_first;
+  logic [5:0]         p4_shift_second;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    p4_pdpc <= p3_pdpc;
+    p4_filter <= p3_pdpc != PDPC_NONE;
   end
 
   always_ff @(posedge clk) begin
     p4_prediction <= prediction;
     p4_known <= known;
-    p4_subtract_first <= subtract_first;
-    p4_subtract_second <= subtract_second;
-    p4_shift_first <= p3_weight_first[2:0];
-    p4_shift_second <= p3_weight_second[2:0];
+    p4_shift_first <= subtract_first ? 6'd1 << p3_weight_first[2:0] : 6'd0;
+    p4_shift_second <= subtract_second ? 6'd1 << p3_weight_second[2:0] : 6'd0;
   end
 
   // P4: (64 pred - wA pred - wB pred + known) >> 6, then the clip
+  logic [17:0]        first_term;
+  logic [17:0]        second_term;
   logic signed [11:0] filtered;
 
   always_comb begin
-    filtered = 12'(($signed({2'b0, p4_prediction, 6'd0}) + p4_known
-                   - (p4_subtract_first ? $signed({8'd0, p4_prediction}) <<< p4_shift_first : 18'sd0)
-                   - (p4_subtract_second ? $signed({8'd0, p4_prediction}) <<< p4_shift_second : 18'sd0)) >>> 6);
-    if (p4_pdpc == PDPC_NONE) begin
+    first_term = '0;
+    second_term = '0;
+    for (int k = 0; k < 6; k++) begin
+      first_term = first_term | ({8'd0, p4_prediction} << k & {18{p4_shift_first[k]}});
+      second_term = second_term | ({8'd0, p4_prediction} << k & {18{p4_shift_second[k]}});
+    end
+    filtered = 12'(($signed({2'b0, p4_prediction, 6'd0}) + p4_known - $signed(first_term) - $signed(second_term)) >>> 6);
+    if (!p4_filter) begin
       sample = p4_prediction;
     end else if (filtered < 0) begin
       sample = 10'd0;

@@ -138,6 +138,8 @@ module ipred_angular
     logic [2:0]  spread;
     logic signed [16:0] step_start;
     logic [20:0] weight_start;
+    logic [7:0][13:0] angle_multiples;
+    logic [7:0][16:0] inverse_multiples;
   } job_t;
 
   // intraPredAngle index of every mode: regular vertical, regular horizontal, wide vertical, wide horizontal
@@ -268,12 +270,69 @@ module ipred_angular
     return m;
   endfunction
 
+  // first half, the fields that need only the job's own sizes and mode
+  typedef struct packed {
+    logic       chroma;
+    logic       isp_luma;
+    logic       planar;
+    logic       dc;
+    logic [1:0] line;
+    logic [1:0] line_shift;
+    logic [1:0] pattern;
+    logic [4:0] threshold;
+    logic [1:0] scale;
+    logic       pdpc_sizes;
+    logic [7:0] reference_width;
+    logic [7:0] reference_height;
+    logic [3:0] dc_passes;
+    logic       corner_pass;
+  } prepared_t;
+
+  function automatic prepared_t prepare(input angular_job_t job);
+    prepared_t p;
+    logic      beyond_eight;
+
+    p.chroma = job.cidx != 2'd0;
+    p.isp_luma = job.isp != 2'd0 && !p.chroma;
+    p.planar = job.mode == 7'd0;
+    p.dc = job.mode == 7'd1;
+    p.line = p.chroma ? 2'd0 : (job.reference_line == 2'd2 ? 2'd3 : job.reference_line);
+    p.line_shift = p.line == 2'd3 ? 2'd2 : p.line;
+
+    if (job.log2_slice_width < job.log2_width) begin
+      p.pattern = job.log2_slice_width == 3'd0 ? PATTERN_SINGLE : PATTERN_PAIR;
+    end else begin
+      p.pattern = job.log2_width == 3'd2 ? PATTERN_FOUR : PATTERN_ROW;
+    end
+
+    case ((4'(job.log2_width) + 4'(job.log2_height)) >> 1)
+      4'd3: p.threshold = 5'd14;
+      4'd4: p.threshold = 5'd2;
+      4'd5, 4'd6: p.threshold = 5'd0;
+      default: p.threshold = 5'd24;
+    endcase
+    p.scale = 2'((4'(job.log2_width) + 4'(job.log2_height) - 4'd2) >> 2);
+    p.pdpc_sizes = p.line == 2'd0 && job.log2_width >= 3'd2 && job.log2_height >= 3'd2;
+
+    p.reference_width = p.isp_luma ? (8'd1 << job.log2_cu_width) + (8'd1 << job.log2_width) : 8'd2 << job.log2_width;
+    p.reference_height = p.isp_luma ? (8'd1 << job.log2_cu_height) + (8'd1 << job.log2_height) : 8'd2 << job.log2_height;
+
+    // DC sums beyond 8 samples a side take passes of their own
+    beyond_eight = job.log2_width > 3'd3 || job.log2_height > 3'd3;
+    if (p.dc && beyond_eight) begin
+      p.dc_passes = 4'd1 << ((job.log2_width > job.log2_height ? job.log2_width : job.log2_height) - 3'd3);
+    end else begin
+      p.dc_passes = 4'd0;
+    end
+    p.corner_pass = p.planar && beyond_eight;
+    return p;
+  endfunction
+
   // second half of the job decode
-  function automatic job_t decode(input angular_job_t job, input mapping_t mapping);
+  function automatic job_t decode(input angular_job_t job, input mapping_t mapping, input prepared_t prepared);
     job_t       j;
     logic       chroma;
     logic       isp_luma;
-    logic [6:0] mode;
     logic       wide_horizontal;
     logic [4:0] distance;
     logic [4:0] threshold;
@@ -288,9 +347,8 @@ module ipred_angular
     logic signed [7:0] lead;
     logic [1:0] pdpc_group;
 
-    chroma = job.cidx != 2'd0;
-    isp_luma = job.isp != 2'd0 && !chroma;
-    mode = job.mode;
+    chroma = prepared.chroma;
+    isp_luma = prepared.isp_luma;
     angular = mapping.angular;
     vertical = mapping.vertical;
     wide_horizontal = mapping.wide_horizontal;
@@ -299,17 +357,12 @@ module ipred_angular
     j.log2_width = job.log2_width;
     j.log2_height = job.log2_height;
     j.log2_slice = job.log2_slice_width;
-    j.line = chroma ? 2'd0 : (job.reference_line == 2'd2 ? 2'd3 : job.reference_line);
-    j.kind = mode == 7'd0 ? KIND_PLANAR : mode == 7'd1 ? KIND_DC : vertical ? KIND_VERTICAL : KIND_HORIZONTAL;
+    j.line = prepared.line;
+    j.kind = prepared.planar ? KIND_PLANAR : prepared.dc ? KIND_DC : vertical ? KIND_VERTICAL : KIND_HORIZONTAL;
 
     // interpolation filter
     distance = wide_horizontal ? j.angle + 5'd2 : j.angle;
-    case ((4'(job.log2_width) + 4'(job.log2_height)) >> 1)
-      4'd3: threshold = 5'd14;
-      4'd4: threshold = 5'd2;
-      4'd5, 4'd6: threshold = 5'd0;
-      default: threshold = 5'd24;
-    endcase
+    threshold = prepared.threshold;
     integer_slope = j.angle == 5'd16 || j.angle == 5'd22 || j.angle == 5'd26 || j.angle == 5'd28 || j.angle == 5'd30;
     if (chroma) begin
       j.filter = FILTER_LINEAR;
@@ -321,10 +374,10 @@ module ipred_angular
 
     // PDPC
     j.pdpc = PDPC_NONE;
-    j.scale = 2'((4'(job.log2_width) + 4'(job.log2_height) - 4'd2) >> 2);
+    j.scale = prepared.scale;
     side = vertical ? job.log2_height : job.log2_width;
     scale = $signed({2'b0, side}) - inverse_log2(j.angle);
-    if (j.line == 2'd0 && job.log2_width >= 3'd2 && job.log2_height >= 3'd2) begin
+    if (prepared.pdpc_sizes) begin
       if (!angular) begin
         j.pdpc = PDPC_PLANAR_DC;
       end else if (j.angle == 5'd0) begin
@@ -335,16 +388,11 @@ module ipred_angular
       end
     end
 
-    // beat pattern
-    if (job.log2_slice_width < job.log2_width) begin
-      j.pattern = job.log2_slice_width == 3'd0 ? PATTERN_SINGLE : PATTERN_PAIR;
-    end else begin
-      j.pattern = job.log2_width == 3'd2 ? PATTERN_FOUR : PATTERN_ROW;
-    end
+    j.pattern = prepared.pattern;
 
     // main reference end, refW or refH plus the line, in window coordinates; no clamp for planar and DC
-    reference_width = isp_luma ? (8'd1 << job.log2_cu_width) + (8'd1 << job.log2_width) : 8'd2 << job.log2_width;
-    reference_height = isp_luma ? (8'd1 << job.log2_cu_height) + (8'd1 << job.log2_height) : 8'd2 << job.log2_height;
+    reference_width = prepared.reference_width;
+    reference_height = prepared.reference_height;
     j.limit = (angular ? {1'b0, vertical ? reference_width : reference_height} : 9'd255) + {7'd0, j.line} + 9'(LEAD);
 
     // projected main reference of negative angles
@@ -391,13 +439,8 @@ module ipred_angular
       endcase
     end
 
-    // DC sums beyond 8 samples a side take passes of their own
-    if (j.kind == KIND_DC && (job.log2_width > 3'd3 || job.log2_height > 3'd3)) begin
-      j.dc_passes = 4'd1 << ((job.log2_width > job.log2_height ? job.log2_width : job.log2_height) - 3'd3);
-    end else begin
-      j.dc_passes = 4'd0;
-    end
-    j.corner_pass = j.kind == KIND_PLANAR && (job.log2_width > 3'd3 || job.log2_height > 3'd3);
+    j.dc_passes = prepared.dc_passes;
+    j.corner_pass = prepared.corner_pass;
 
     // extent of a beat's lanes along the main reference, for negative angles
     case (j.pattern)
@@ -412,13 +455,30 @@ module ipred_angular
 
     // step position (y + 1 + r) a or (x + 1 + r) a at the first row or column, its integer part
     // already moved by r - spread and the window lead
-    j.angle_value = j.negative ? -$signed({1'b0, angle_magnitude(j.angle)}) : $signed({1'b0, angle_magnitude(j.angle)});
-    scaled = 17'(j.angle_value) <<< (j.line == 2'd3 ? 2'd2 : j.line);
+    j.angle_value = '0;
+    for (int index = 0; index < 31; index++) begin
+      if (j.angle == 5'(index)) begin
+        j.angle_value = j.negative ? -$signed({1'b0, angle_magnitude(5'(index))}) : $signed({1'b0, angle_magnitude(5'(index))});
+      end
+    end
+    scaled = 17'(j.angle_value) <<< prepared.line_shift;
     j.inverse = inverse_angle(j.angle);
     j.pdpc_lane_group = pdpc_group < j.lane_group ? pdpc_group : j.lane_group;
     lead = 8'(LEAD) + $signed({6'd0, j.line}) - $signed({5'd0, j.spread});
     j.step_start = {scaled[16:5] + 12'(lead), scaled[4:0]};
     j.weight_start = {6'd0, j.inverse} + 21'd256;
+
+    // multiples of the angle and of invAngle for the lanes of a pass, as tables of the angle index
+    j.angle_multiples = '0;
+    j.inverse_multiples = '0;
+    for (int index = 0; index < 31; index++) begin
+      if (j.angle == 5'(index)) begin
+        for (int m = 0; m < 8; m++) begin
+          j.angle_multiples[m] = j.negative ? 14'(-int'(angle_magnitude(5'(index))) * m) : 14'(int'(angle_magnitude(5'(index))) * m);
+          j.inverse_multiples[m] = 17'(int'(inverse_angle(5'(index))) * m);
+        end
+      end
+    end
     return j;
   endfunction
 
@@ -498,17 +558,20 @@ module ipred_angular
   job_t         job_bus;
   angular_job_t job_raw;
   mapping_t     mapping;
+  (* fsm_encoding = "none" *)
+  prepared_t    prepared;
   logic         bus_steady;
   logic         raw_steady;
 
   always_ff @(posedge clk) begin
     job_raw <= angular_job;
     mapping <= map_angle(job_raw);
+    prepared <= prepare(job_raw);
     raw_steady <= bus_steady;
   end
 
   assign bus_steady = angular_job == job_raw;
-  assign job_bus = decode(job_raw, mapping);
+  assign job_bus = decode(job_raw, mapping, prepared);
 
   assign angular_job_ready = en && !busy && loaded_valid;
   assign take = angular_job_valid && angular_job_ready;
@@ -520,6 +583,7 @@ module ipred_angular
   logic [20:0]        weight_start;
   logic [3:0]         vertical_copy;
   logic [1:0]         pdpc_project;
+  logic [2:0][1:0]    pattern_copy;
 
   always_comb begin
     angle_value = job.angle_value;
@@ -592,7 +656,7 @@ module ipred_angular
     pass.filter = job.filter;
     pass.pdpc = job.pdpc;
     pass.scale = job.scale;
-    pass.pattern = job.pattern;
+    pass.pattern = pattern_copy[2];
     pass.log2_width = job.log2_width;
     pass.log2_height = job.log2_height;
     pass.x = x_base;
@@ -664,7 +728,7 @@ module ipred_angular
 
     // end of beat, of job
     pass_done = {1'b0, first_lane} + lanes_per_pass >= 4'd8;
-    case (job.pattern)
+    case (pattern_copy[2])
       PATTERN_ROW: last_beat = {1'b0, column} + 7'd8 >= width && {1'b0, row} + 7'd1 >= height;
       PATTERN_FOUR: last_beat = {1'b0, row} + 7'd2 >= height;
       PATTERN_PAIR: last_beat = {1'b0, row} + 7'd4 >= height && slice == 2'd1;
@@ -679,18 +743,8 @@ module ipred_angular
   logic [7:0][13:0] angle_multiples;
   logic [7:0][16:0] inverse_multiples;
 
-  always_comb begin
-    angle_multiples = '0;
-    inverse_multiples = '0;
-    for (int index = 0; index < 31; index++) begin
-      if (job.angle == 5'(index)) begin
-        for (int m = 0; m < 8; m++) begin
-          angle_multiples[m] = job.negative ? 14'(-int'(angle_magnitude(5'(index))) * m) : 14'(int'(angle_magnitude(5'(index))) * m);
-          inverse_multiples[m] = 17'(int'(inverse_angle(5'(index))) * m);
-        end
-      end
-    end
-  end
+  assign angle_multiples = job.angle_multiples;
+  assign inverse_multiples = job.inverse_multiples;
 
   // Every lane reads one of the eight side steps of the pass, so they are formed once and the
   // lanes pick the four bits they need.
@@ -721,7 +775,7 @@ module ipred_angular
     logic [2:0]        offset;
 
     for (int lane = 0; lane < 8; lane++) begin
-      own = place(job.pattern, 3'(lane));
+      own = place(pattern_copy[1], 3'(lane));
       delta_x = own[5:3] - lane_x;
       delta_y = own[2:0] - lane_y;
       delta_step = vertical_copy[1] ? delta_y : delta_x;
@@ -761,6 +815,22 @@ module ipred_angular
   logic [6:0]   side_along_next;
   logic [1:0]   lane_group_next;
 
+  // Every sum the accumulators can take is formed from registers alone, so that the pass
+  // controls, which settle late, only select among them.
+  logic [3:0][20:0] weight_pass_plus;
+  logic [3:0][20:0] weight_beat_plus;
+  logic [3:0][16:0] step_pass_plus;
+  logic [3:0][16:0] step_beat_plus;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      weight_pass_plus[k] = weight_pass + ({6'd0, inverse} << k);
+      weight_beat_plus[k] = weight_beat + ({6'd0, inverse} << k);
+      step_pass_plus[k] = step_pass + (17'(angle_value) <<< k);
+      step_beat_plus[k] = step_beat + (17'(angle_value) <<< k);
+    end
+  end
+
   always_comb begin
     phase_next = phase;
     group_next = group;
@@ -775,13 +845,13 @@ module ipred_angular
     weight_pass_next = weight_pass;
     row_end = 1'b0;
     slice_end = 1'b0;
-    place_next = place(job.pattern, first_lane + 3'(lanes_per_pass));
+    place_next = place(pattern_copy[0], first_lane + 3'(lanes_per_pass));
     dy_step = place_next[2:0] - lane_y;
 
     case (phase)
       PHASE_EXTEND: begin
         first_lane_next = first_lane + 3'(lanes_per_pass);
-        weight_pass_next = weight_pass + ({6'd0, inverse} << lane_group);
+        weight_pass_next = weight_pass_plus[lane_group];
         if (pass_done) begin
           group_next = group + 3'd1;
           if ({1'b0, group} + 4'd1 >= job.extension_groups) begin
@@ -801,15 +871,15 @@ module ipred_angular
         first_lane_next = first_lane + 3'(lanes_per_pass);
         // pass to pass within a beat: x restarts or moves by the group, y moves by 0 to 2 rows
         if (vertical_copy[2]) begin
-          step_pass_next = dy_step == 3'd0 ? step_pass : step_pass + (17'(angle_value) <<< (dy_step == 3'd2 ? 2'd1 : 2'd0));
-          weight_pass_next = place_next[5:3] == 3'd0 ? weight_beat : weight_pass + ({6'd0, inverse} << lane_group);
+          step_pass_next = dy_step == 3'd0 ? step_pass : step_pass_plus[dy_step == 3'd2 ? 1 : 0];
+          weight_pass_next = place_next[5:3] == 3'd0 ? weight_beat : weight_pass_plus[lane_group];
         end else begin
-          step_pass_next = place_next[5:3] == 3'd0 ? step_beat : step_pass + (17'(angle_value) <<< lane_group);
-          weight_pass_next = weight_pass + (dy_step == 3'd0 ? 21'd0 : {6'd0, inverse} << (dy_step == 3'd2 ? 2'd1 : 2'd0));
+          step_pass_next = place_next[5:3] == 3'd0 ? step_beat : step_pass_plus[lane_group];
+          weight_pass_next = dy_step == 3'd0 ? weight_pass : weight_pass_plus[dy_step == 3'd2 ? 1 : 0];
         end
         if (pass_done) begin
           first_lane_next = 3'd0;
-          case (job.pattern)
+          case (pattern_copy[0])
             PATTERN_ROW: begin
               row_end = {1'b0, column} + 7'd8 >= width;
               column_next = row_end ? 6'd0 : column + 6'd8;
@@ -831,35 +901,35 @@ module ipred_angular
           // beat to beat: the step accumulator follows y for vertical and x for horizontal
           // modes, the weight accumulator the other coordinate
           if (vertical_copy[2]) begin
-            case (job.pattern)
+            case (pattern_copy[0])
               PATTERN_ROW: begin
-                step_beat_next = row_end ? step_beat + 17'(angle_value) : step_beat;
-                weight_beat_next = row_end ? weight_start : weight_beat + ({6'd0, inverse} << 3);
+                step_beat_next = row_end ? step_beat_plus[0] : step_beat;
+                weight_beat_next = row_end ? weight_start : weight_beat_plus[3];
               end
-              PATTERN_FOUR: step_beat_next = step_beat + (17'(angle_value) <<< 1);
+              PATTERN_FOUR: step_beat_next = step_beat_plus[1];
               PATTERN_PAIR: begin
-                step_beat_next = slice_end ? step_start : step_beat + (17'(angle_value) <<< 2);
-                weight_beat_next = slice_end ? weight_beat + ({6'd0, inverse} << 1) : weight_beat;
+                step_beat_next = slice_end ? step_start : step_beat_plus[2];
+                weight_beat_next = slice_end ? weight_beat_plus[1] : weight_beat;
               end
               default: begin
-                step_beat_next = slice_end ? step_start : step_beat + (17'(angle_value) <<< 3);
-                weight_beat_next = slice_end ? weight_beat + {6'd0, inverse} : weight_beat;
+                step_beat_next = slice_end ? step_start : step_beat_plus[3];
+                weight_beat_next = slice_end ? weight_beat_plus[0] : weight_beat;
               end
             endcase
           end else begin
-            case (job.pattern)
+            case (pattern_copy[0])
               PATTERN_ROW: begin
-                step_beat_next = row_end ? step_start : step_beat + (17'(angle_value) <<< 3);
-                weight_beat_next = row_end ? weight_beat + {6'd0, inverse} : weight_beat;
+                step_beat_next = row_end ? step_start : step_beat_plus[3];
+                weight_beat_next = row_end ? weight_beat_plus[0] : weight_beat;
               end
-              PATTERN_FOUR: weight_beat_next = weight_beat + ({6'd0, inverse} << 1);
+              PATTERN_FOUR: weight_beat_next = weight_beat_plus[1];
               PATTERN_PAIR: begin
-                step_beat_next = slice_end ? step_beat + (17'(angle_value) <<< 1) : step_beat;
-                weight_beat_next = slice_end ? weight_start : weight_beat + ({6'd0, inverse} << 2);
+                step_beat_next = slice_end ? step_beat_plus[1] : step_beat;
+                weight_beat_next = slice_end ? weight_start : weight_beat_plus[2];
               end
               default: begin
-                step_beat_next = slice_end ? step_beat + 17'(angle_value) : step_beat;
-                weight_beat_next = slice_end ? weight_start : weight_beat + ({6'd0, inverse} << 3);
+                step_beat_next = slice_end ? step_beat_plus[0] : step_beat;
+                weight_beat_next = slice_end ? weight_start : weight_beat_plus[3];
               end
             endcase
           end
@@ -868,12 +938,12 @@ module ipred_angular
         end
       end
     endcase
-    case (job.pattern)
+    case (pattern_copy[0])
       PATTERN_ROW: x_base_next = column_next;
       PATTERN_FOUR: x_base_next = 6'd0;
       default: x_base_next = {4'd0, slice_next} << job.log2_slice;
     endcase
-    lane_place_next = place(job.pattern, first_lane_next);
+    lane_place_next = place(pattern_copy[0], first_lane_next);
     main_along_next = {1'b0, vertical_copy[0] ? x_base_next : row_next}
                     + {4'd0, vertical_copy[0] ? lane_place_next[5:3] : lane_place_next[2:0]};
     side_along_next = {1'b0, vertical_copy[0] ? row_next : x_base_next}
@@ -949,6 +1019,19 @@ module ipred_angular
     end
 
     assign vertical_copy[index] = copy;
+  end
+
+  // the beat pattern once each for the next state, the lane offsets and the pass word
+  for (genvar index = 0; index < 3; index++) begin : g_pattern
+    (* fsm_encoding = "none" *)
+    logic [1:0] copy;
+
+    (* keep *)
+    always_ff @(posedge job_clk) begin
+      copy <= job_bus.pattern;
+    end
+
+    assign pattern_copy[index] = copy;
   end
 
   // whether the job's PDPC projects onto the side, for the side base and for the side steps

@@ -140,6 +140,7 @@ module ipred_angular
     logic [20:0] weight_start;
     logic [7:0][13:0] angle_multiples;
     logic [7:0][16:0] inverse_multiples;
+    logic [14:0] reach_start;
   } job_t;
 
   // intraPredAngle index of every mode: regular vertical, regular horizontal, wide vertical, wide horizontal
@@ -188,6 +189,13 @@ module ipred_angular
       end
     end
     return entries;
+  endfunction
+
+  // window base and room left on the side for a projection pass from its weight position
+  function automatic logic [14:0] reach(input logic [20:0] weight, input logic [6:0] size);
+    logic [7:0] base;
+    base = weight[20:9] > {5'd0, size} ? {1'b0, size} : weight[16:9];
+    return {base, size - base[6:0]};
   endfunction
 
   // first half of the job decode: the wide-angle mapping and the angle index
@@ -467,6 +475,7 @@ module ipred_angular
     lead = 8'(LEAD) + $signed({6'd0, j.line}) - $signed({5'd0, j.spread});
     j.step_start = {scaled[16:5] + 12'(lead), scaled[4:0]};
     j.weight_start = {6'd0, j.inverse} + 21'd256;
+    j.reach_start = reach(j.weight_start, 7'd1 << j.log2_side);
 
     // multiples of the angle and of invAngle for the lanes of a pass, as tables of the angle index
     j.angle_multiples = '0;
@@ -547,6 +556,8 @@ module ipred_angular
   logic [20:0]  weight_beat;
   logic [20:0]  weight_pass;
   logic [1:0]   lane_group;
+  logic [7:0]   reach_base;
+  logic [6:0]   reach_room;
 
   // While the unit is idle, and with the last pass of a job, the issue registers load the decoded
   // job on the bus; it is taken the cycle after, so every pass issues from registers and a job
@@ -636,9 +647,6 @@ module ipred_angular
   logic [7:0]   main_base;
   logic [7:0]   side_base;
   logic [8:0]   side_start;
-  logic [11:0]  reach_index;
-  logic [7:0]   reach_base;
-  logic [6:0]   reach_room;
   logic         last_beat;
   logic         pass_done;
 
@@ -690,9 +698,6 @@ module ipred_angular
     side_start = {2'd0, side_along} + 9'd1 + {7'd0, job.line} + 9'(LEAD);
     main_base = 8'd0;
     side_base = 8'd0;
-    reach_index = weight_pass[20:9];
-    reach_base = reach_index > {5'd0, side_size} ? {1'b0, side_size} : reach_index[7:0];
-    reach_room = side_size - reach_base[6:0];
 
     case (phase)
       PHASE_EXTEND: begin
@@ -821,13 +826,17 @@ module ipred_angular
   logic [3:0][20:0] weight_beat_plus;
   logic [3:0][16:0] step_pass_plus;
   logic [3:0][16:0] step_beat_plus;
+  logic [3:0][14:0] reach_plus;
 
+  // The reach of a projection pass is registered with its weight. Projection passes follow
+  // each other with the same lane group, so the next reach is that of the next weight.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       weight_pass_plus[k] = weight_pass + ({6'd0, inverse} << k);
       weight_beat_plus[k] = weight_beat + ({6'd0, inverse} << k);
       step_pass_plus[k] = step_pass + (17'(angle_value) <<< k);
       step_beat_plus[k] = step_beat + (17'(angle_value) <<< k);
+      reach_plus[k] = reach(weight_pass_plus[k], side_size);
     end
   end
 
@@ -1063,6 +1072,7 @@ module ipred_angular
       step_pass <= job_bus.step_start;
       weight_beat <= job_bus.weight_start;
       weight_pass <= job_bus.weight_start;
+      {reach_base, reach_room} <= job_bus.reach_start;
       lane_group <= beat_group(job_bus.pdpc, job_bus.scale, job_bus.extension_group, job_bus.pdpc_lane_group, job_bus.lane_group,
                                first_phase(job_bus.negative && !job_bus.direct, job_bus.dc_passes != 4'd0, job_bus.corner_pass), 6'd0, 6'd0);
     end else begin
@@ -1081,6 +1091,7 @@ module ipred_angular
       step_pass <= step_pass_next;
       weight_beat <= weight_beat_next;
       weight_pass <= weight_pass_next;
+      {reach_base, reach_room} <= reach_plus[lane_group];
       lane_group <= lane_group_next;
     end
   end

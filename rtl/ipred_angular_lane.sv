@@ -263,15 +263,22 @@ module ipred_angular_lane #(
   logic [3:0]       p3_weight_first;
   logic [3:0]       p3_weight_second;
 
-  // one negate copy per inverted carry-save vector
   (* keep *)
   always_ff @(posedge clk) begin
     p3_kind <= p2_kind;
     p3_pdpc <= p2_pdpc;
-    p3_negate[0] <= p2_negate;
-    p3_negate[1] <= p2_negate;
-    p3_negate[2] <= p2_negate;
-    p3_negate[3] <= p2_negate;
+  end
+
+  // one negate copy per inverted carry-save vector
+  for (genvar index = 0; index < 4; index++) begin : g_negate
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= p2_negate;
+    end
+
+    assign p3_negate[index] = copy;
   end
 
   always_ff @(posedge clk) begin

@@ -284,4 +284,19 @@ today.
 Copies of a register that exist only to split its fanout must differ in their inputs or all carry
 ``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The two
 reset synchronizers of the core are identical in this way and are merged, so the four-state case
-breaks both.
+breaks both. Bits of one vector merge even when the block that assigns them carries ``keep``, so
+each copy must be a variable of its own, as the angular lanes' negate copies are.
+
+The angular unit holds copies that only split fanout: three of the beat pattern, four of each
+lane's negate flag, and the window base and swap copies. A fault in one copy changes only the
+logic behind it. No mutant has been run on a single copy, so we do not know that the bench
+catches each of them. A stale projection reach (the registered window base and room of a
+projection pass) fails the ``angular``, ``workload`` and ``dependent`` runs.
+
+During DC passes the lanes of the angular unit see the sum of the pass, not the running total.
+Those passes are never predicted from, so no run can tell the two apart.
+
+Yosys crashed with a segmentation fault in FSM extraction after it had taken the angular unit's
+pattern copies, two-bit registers loaded with a choice of constants, for state registers. Those
+registers and the first decode register carry ``fsm_encoding = "none"``. Another register of this
+kind without the attribute may crash synthesis in the same way.

@@ -1,10 +1,10 @@
 // CCLM jobs in three overlapped parts: the front takes a job once its luma and neighbours are in
 // the store, reads the selected neighbours and releases the references; the model pipeline derives
 // a, b and k; the back reads the downsampled block and predicts it in beats of eight, all eight
-// samples a cycle. A beat passes the beat register, the lane products and a two-entry output
-// queue, each holding it until the next has room, and reads run at most four beats ahead of the
-// output. Up to two models wait between front and back, and neighbour reads take the store
-// before beat reads.
+// samples a cycle. A beat passes the beat register, the lane products, the lane sums and a
+// two-entry output queue, each holding it until the next has room, and reads run at most five
+// beats ahead of the output. Up to two models wait between front and back, and neighbour reads
+// take the store before beat reads.
 module ipred_cclm_job
   import ipred_pkg::*;
 #(
@@ -38,7 +38,7 @@ module ipred_cclm_job
   output logic                        cclm_pred_last
 );
 
-  localparam int IN_FLIGHT = 4;
+  localparam int IN_FLIGHT = 5;
 
   if (LANES != 8) begin : g_lanes_check
     $error("ipred_cclm_job is written for 8 lanes");
@@ -314,7 +314,7 @@ module ipred_cclm_job
   logic [9:0]       landed_slot;
   logic [2:0]       model_count;
   logic             model_landed;
-  logic             model_start;
+  logic             model_reading;
 
   always_comb begin
     landed_slot = '0;
@@ -327,11 +327,11 @@ module ipred_cclm_job
     if (rst) begin
       pick_landing <= 1'b0;
       model_landed <= 1'b0;
-      model_start <= 1'b0;
+      model_reading <= 1'b0;
     end else begin
       pick_landing <= pick_read && read_grant;
       model_landed <= (pick_landing && pick_landing_last) || (state == WAIT && ready && total == '0);
-      model_start <= model_landed;
+      model_reading <= model_landed;
     end
     pick_landing_last <= pick_last;
     landing_pick <= pick[1:0];
@@ -395,7 +395,7 @@ module ipred_cclm_job
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
-    .start       (model_start),
+    .start       (model_landed),
     .present     (model_count != '0),
     .luma        (luma_picked),
     .chroma      (chroma_picked),
@@ -405,12 +405,11 @@ module ipred_cclm_job
     .k           (model_k)
   );
 
-  // The model starts two cycles after the last pick lands, which keeps the unit's timing at the
-  // system level as it was with a nine-stage model. The model reads the picks in its first two
-  // cycles, and the next job's first pick cannot be granted before the second of them.
+  // The model starts the cycle after the last pick lands and reads the picks in its first two
+  // cycles. The next job's first pick cannot be granted before the second of them.
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (!((model_landed || model_start) && (pick_landing || (pick_read && read_grant))))
+      assert (!((model_landed || model_reading) && (pick_landing || (pick_read && read_grant))))
         else $error("ipred_cclm_job: picks overwritten while the model reads them");
   end
 
@@ -644,42 +643,40 @@ module ipred_cclm_job
     end
   end
 
-  // Lanes 0 to 3 and lanes 4 to 7 keep their own copies of the digits, because one register
-  // would drive all 120 product bits. The second copy loads through an enable rather than the
-  // gated clock, so that synthesis keeps the two apart.
-  logic [1:0][2:0] beat_negative;
-  logic [1:0][2:0] beat_one;
-  logic [1:0][2:0] beat_two;
+  // Every lane keeps its own copy of the digits, so that no register drives more than one
+  // lane's partial products.
+  logic [7:0][2:0] beat_negative;
+  logic [7:0][2:0] beat_one;
+  logic [7:0][2:0] beat_two;
 
-  always_ff @(posedge high_clk) begin
-    beat_negative[0] <= digit_negative;
-    beat_one[0] <= digit_one;
-    beat_two[0] <= digit_two;
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_complete) begin
-      beat_negative[1] <= digit_negative;
-      beat_one[1] <= digit_one;
-      beat_two[1] <= digit_two;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_digits
+    (* keep *)
+    always_ff @(posedge high_clk) begin
+      beat_negative[lane] <= digit_negative;
+      beat_one[lane] <= digit_one;
+      beat_two[lane] <= digit_two;
     end
   end
 
-  // moves between the beat register, the lane products and the output queue
+  // moves between the beat register, the lane products, the lane sums and the output queue
   logic        lane_valid;
   logic        lane_move;
+  logic        sum_valid;
+  logic        sum_move;
   logic        beat_move;
   logic [1:0]  queued;
   logic        head;
   logic        tail;
 
-  assign lane_move = lane_valid && !queued[tail];
+  assign sum_move = sum_valid && !queued[tail];
+  assign lane_move = lane_valid && (!sum_valid || sum_move);
   assign beat_move = beat_valid && (!lane_valid || lane_move);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       lane_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       if (beat_complete)
         beat_valid <= 1'b1;
@@ -689,14 +686,18 @@ module ipred_cclm_job
         lane_valid <= 1'b1;
       else if (lane_move)
         lane_valid <= 1'b0;
+      if (lane_move)
+        sum_valid <= 1'b1;
+      else if (sum_move)
+        sum_valid <= 1'b0;
     end
   end
 
-  // lanes: product, then shift, offset and clip into the output queue
+  // lane products
   logic                        lane_last;
-  logic signed [15:0]          lane_b;
-  logic [1:0][3:0]             lane_k;
   logic [7:0][14:0]            lane_product;
+  logic [1:0][15:0]            lane_b;
+  logic [7:0][3:0]             lane_k;
   logic                        lane_clk;
 
   clock_gate u_lane_gate (
@@ -708,39 +709,77 @@ module ipred_cclm_job
 
   always_ff @(posedge lane_clk) begin
     lane_last <= beat_last;
-    lane_b <= beat_b;
-    lane_k[0] <= beat_k;
     for (int lane = 0; lane < 8; lane++) begin
       logic [14:0] rows [3];
       logic [14:0] correction;
       correction = '0;
       for (int digit = 0; digit < 3; digit++) begin
         logic [14:0] magnitude;
-        magnitude = beat_one[lane / 4][digit] ? 15'(beat[lane])
-                    : (beat_two[lane / 4][digit] ? 15'(beat[lane]) << 1 : 15'd0);
-        rows[digit] = (beat_negative[lane / 4][digit] ? ~magnitude : magnitude) << (2 * digit);
-        correction[2 * digit] = beat_negative[lane / 4][digit];
+        magnitude = beat_one[lane][digit] ? 15'(beat[lane]) : (beat_two[lane][digit] ? 15'(beat[lane]) << 1 : 15'd0);
+        rows[digit] = (beat_negative[lane][digit] ? ~magnitude : magnitude) << (2 * digit);
+        correction[2 * digit] = beat_negative[lane][digit];
       end
       lane_product[lane] <= rows[0] + rows[1] + rows[2] + correction;
     end
   end
 
-  // Lanes 4 to 7 shift by their own copy of k, loaded through an enable rather than the gated
-  // clock, so that synthesis keeps it apart from the copy of lanes 0 to 3.
-  always_ff @(posedge clk) begin
-    if (beat_move)
-      lane_k[1] <= beat_k;
+  // The shift of every lane and the offset of every four lanes come from copies of their own.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      lane_k[lane] <= beat_k;
+    end
   end
 
+  for (genvar half = 0; half < 2; half++) begin : g_offset
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      lane_b[half] <= beat_b;
+    end
+  end
+
+  // Lane sums: the shifted product plus the offset, added in a low part of ten bits and a high
+  // part. The high part only decides the clip, for a carry out of the low part and without.
+  logic                   sum_last;
+  logic [7:0][9:0]        sum_low;
+  logic [7:0]             sum_carry;
+  logic [7:0][1:0]        sum_zero;
+  logic [7:0][1:0]        sum_full;
+  logic                   sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (lane_move),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_last <= lane_last;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic signed [14:0] shifted;
+      logic signed [6:0]  high;
+      shifted = signed'(lane_product[lane]) >>> lane_k[lane];
+      {sum_carry[lane], sum_low[lane]} <= 11'(shifted[9:0]) + 11'(lane_b[lane / 4][9:0]);
+      high = {{2{shifted[14]}}, shifted[14:10]} + {lane_b[lane / 4][15], lane_b[lane / 4][15:10]};
+      sum_zero[lane] <= {high < -7'sd1, high < 7'sd0};
+      sum_full[lane] <= {high >= 7'sd0, high > 7'sd0};
+    end
+  end
+
+  // output queue of clipped beats
   logic [1:0]             queued_last;
   logic [1:0][7:0][9:0]   queued_samples;
   logic [7:0][9:0]        clipped;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic signed [15:0] value;
-      value = 16'(signed'(lane_product[lane]) >>> lane_k[lane / 4]) + lane_b;
-      clipped[lane] = value < 0 ? 10'd0 : (value > 16'sd1023 ? 10'd1023 : 10'(value));
+      if (sum_zero[lane][sum_carry[lane]])
+        clipped[lane] = 10'd0;
+      else if (sum_full[lane][sum_carry[lane]])
+        clipped[lane] = 10'd1023;
+      else
+        clipped[lane] = sum_low[lane];
     end
   end
 
@@ -749,44 +788,72 @@ module ipred_cclm_job
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_move && tail == 1'(entry)),
+      .enable      (sum_move && tail == 1'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       queued_samples[entry] <= clipped;
-      queued_last[entry] <= lane_last;
+      queued_last[entry] <= sum_last;
     end
   end
 
+  // The output valid is a register of its own, and every lane selects its head entry with its
+  // own copy of the head pointer, so that the reconstruction's select logic sees neither the
+  // queue pointers nor the fanout of one head register.
+  logic       head_valid;
+  logic [7:0] lane_head;
+
   always_ff @(posedge clk) begin
+    logic [1:0] next_queued;
+    logic       next_head;
+    next_queued = queued;
+    next_head = head;
+    if (sum_move)
+      next_queued[tail] = 1'b1;
+    if (pop) begin
+      next_queued[head] = 1'b0;
+      next_head = !head;
+    end
     if (rst) begin
       queued <= '0;
       head <= 1'b0;
       tail <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      if (lane_move) begin
-        queued[tail] <= 1'b1;
+      queued <= next_queued;
+      head <= next_head;
+      head_valid <= next_queued[next_head];
+      if (sum_move)
         tail <= !tail;
-      end
-      if (pop) begin
-        queued[head] <= 1'b0;
-        head <= !head;
-      end
     end
   end
 
-  assign cclm_pred_valid = queued[head];
-  assign cclm_pred_samples = queued_samples[head];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_head
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        lane_head[lane] <= 1'b0;
+      else if (pop)
+        lane_head[lane] <= !lane_head[lane];
+    end
+
+    assign cclm_pred_samples[lane] = queued_samples[lane_head[lane]][lane];
+  end
+
+  assign cclm_pred_valid = head_valid;
   assign cclm_pred_last = queued_last[head];
-  assign pop = cclm_pred_valid && cclm_pred_ready;
+  assign pop = head_valid && cclm_pred_ready;
 
   // a word lands only when the beat register is free or moving on
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst) begin
       assert (!(beat_landing && !landing_half && beat_valid && !beat_move))
         else $error("ipred_cclm_job: beat overwritten");
+      assert (head_valid == queued[head])
+        else $error("ipred_cclm_job: output valid lost its entry");
+    end
   end
 
 endmodule

@@ -51,11 +51,12 @@ stale only while the builder's command queue is empty, which an assertion in ``i
 checks.
 
 ``core_rst_n`` is asserted asynchronously and released through ``reset_sync``, whose two flops
-have an asynchronous clear. Its output gates every stream ready at the ports. ``recon_valid`` and
-``bound_valid`` are gated by a second ``reset_sync`` of their own, which can sit by the east ports,
-because the core reset reaches them only at the end of its long tree. Synthesis merges the two
-identical synchronizers at present, so in the netlist both gates come from one pair of flops. So no transfer happens from
-the moment ``core_rst_n`` falls. Every other core register has a synchronous reset, because the ASAP7 scan
+have an asynchronous clear. The core registers take their reset from one such synchronizer. Each
+gated port (``desc_ready``, ``resid_ready``, ``xpred_ready``, ``recon_valid`` and ``bound_valid``)
+has a ``reset_sync`` of its own that gates only that port, so the placer can put it by the port,
+because the core reset reaches the ports only at the end of its long tree. The synchronizer's
+flops carry ``keep``, since synthesis would otherwise merge the six identical pairs into one. So
+no transfer happens from the moment ``core_rst_n`` falls. Every other core register has a synchronous reset, because the ASAP7 scan
 flops have no reset pin. ``fabric_rst_n`` is the AHB
 HRESETn and is released synchronously by the system.
 

@@ -194,9 +194,36 @@ module ipred #(
     .out_data    (xpred_core_data)
   );
 
-  assign desc_ready = desc_in_ready && !picture_hold && !core_reset;
-  assign resid_ready = resid_in_ready && !core_reset;
-  assign xpred_ready = xpred_in_ready && !core_reset;
+  // Every gated port has a reset synchronizer of its own, so that the gate's release comes from
+  // two flops by the port rather than from the end of the core reset tree.
+  logic desc_reset;
+  logic resid_reset;
+  logic xpred_reset;
+
+  reset_sync u_desc_port_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .core_reset (desc_reset)
+  );
+
+  reset_sync u_resid_port_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .core_reset (resid_reset)
+  );
+
+  reset_sync u_xpred_port_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .core_reset (xpred_reset)
+  );
+
+  assign desc_ready = desc_in_ready && !picture_hold && !desc_reset;
+  assign resid_ready = resid_in_ready && !resid_reset;
+  assign xpred_ready = xpred_in_ready && !xpred_reset;
 
   // sequencer
   logic        command_valid;
@@ -511,16 +538,21 @@ module ipred #(
   // output streams, valid low from the moment the core reset asserts
   logic recon_out_valid;
   logic bound_out_valid;
-  logic port_reset;
+  logic recon_reset;
+  logic bound_reset;
 
-  // The output valids are gated by a synchronizer of their own, which can sit
-  // by their ports, because the core reset reaches them only at the end of its
-  // tree.
-  reset_sync u_port_reset (
+  reset_sync u_recon_port_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .core_reset (port_reset)
+    .core_reset (recon_reset)
+  );
+
+  reset_sync u_bound_port_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .core_reset (bound_reset)
   );
 
   skid_buffer #(
@@ -551,8 +583,8 @@ module ipred #(
     .out_data    (bound_data)
   );
 
-  assign recon_valid = recon_out_valid && !port_reset;
-  assign bound_valid = bound_out_valid && !port_reset;
+  assign recon_valid = recon_out_valid && !recon_reset;
+  assign bound_valid = bound_out_valid && !bound_reset;
 
   // scan chains are stitched in the flow
   assign scan_out = '0;

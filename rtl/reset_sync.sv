@@ -9,6 +9,9 @@ module reset_sync (
   logic release1;
   logic release2;
 
+  // The block has several of these, one per gated port, so the flops are kept apart from the
+  // identical ones of the other instances.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release1 <= 1'b0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a gate netlist in which the core reset synchronizers have lost their asynchronous clear."""
+"""Write a copy of a gate netlist in which the reset synchronizers have lost their asynchronous clear."""
 
 import argparse
 import re
@@ -10,9 +10,10 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "scripts"))
 import netlist_sim  # noqa: E402
 
-# The port valids' synchronizer is identical to the core's, and synthesis may keep either copy,
-# so the flops of both are broken.
-CLEARED_FLOP = re.compile(r"(DFFASR\w+\s+\\?u_(?:core|port)_reset\.\S+\s*\((?:[^;]*?))\.RESETN\s*\(\s*[^()\s]+\s*\)", re.S)
+# The core's synchronizer and the five of the gated ports are all broken, with any copies that
+# timing repair made of their flops.
+CLEARED_FLOP = re.compile(r"(DFFASR\w+\s+\\?u_(?:core|\w+_port)_reset\.\S+\s*\((?:[^;]*?))\.RESETN\s*\(\s*[^()\s]+\s*\)", re.S)
+SYNCHRONIZER_FLOPS = 12
 
 
 def main():
@@ -25,8 +26,8 @@ def main():
     output.parent.mkdir(parents=True, exist_ok=True)
     netlist = netlist_sim.write_netlist(args.netlist, output.parent)
     text, count = CLEARED_FLOP.subn(r"\1.RESETN(1'b1)", netlist.read_text())
-    if count not in (2, 4):
-        sys.exit(f"break_reset: {count} cleared flops of u_core_reset and u_port_reset found, 2 or 4 expected")
+    if count < SYNCHRONIZER_FLOPS:
+        sys.exit(f"break_reset: {count} cleared reset synchronizer flops found, at least {SYNCHRONIZER_FLOPS} expected")
     output.write_text(text)
     print(f"break_reset: RESETN of {count} reset synchronizer flops tied high, written to {output}")
 

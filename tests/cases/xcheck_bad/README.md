@@ -7,7 +7,7 @@ that no reset reaches. The stand-in takes the same route through Yosys as the RT
 of the check must fail on it, which `scripts/run_xcheck.sh --selftest` confirms. It is not a model
 of the block and nothing else uses it.
 
-`break_reset.py` does the same for a gate netlist. It writes a copy in which `RESETN` of both
-`u_core_reset` flops is tied high, so the core reset no longer acts without a clock and the
-synchronizer starts unknown. `scripts/run_xcheck.sh --netlist FILE --selftest` must fail every
-part on that copy.
+`break_reset.py` does the same for a gate netlist. It writes a copy in which `RESETN` of the flops
+of every reset synchronizer (`u_core_reset` and the five `u_*_port_reset`) is tied high, so the
+core reset no longer acts without a clock and the synchronizers start unknown.
+`scripts/run_xcheck.sh --netlist FILE --selftest` must fail every part on that copy.

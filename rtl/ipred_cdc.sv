@@ -196,13 +196,38 @@ module ipred_cdc
     if (core_rst) begin
       tu_count <= 1'b0;
       pictures_done <= '0;
-      tus_done <= '0;
     end else begin
       tu_count <= tu_done;
       pictures_done <= pictures_done + 16'(picture_done);
-      tus_done <= tus_done + 32'(tu_count);
     end
   end
+
+  // The TU count is kept in four bytes. A byte counts up when the pulse comes and every byte
+  // below it is all ones, which registered flags tell, so no carry runs through more than one
+  // byte. A flag is set for the value its byte takes on the same edge.
+  logic [3:0][7:0] tu_bytes;
+  logic [2:0]      tu_bytes_full;
+  logic [3:0]      tu_carry;
+
+  always_comb begin
+    tu_carry[0] = tu_count;
+    for (int index = 1; index < 4; index++)
+      tu_carry[index] = tu_carry[index - 1] && tu_bytes_full[index - 1];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      tu_bytes <= '0;
+      tu_bytes_full <= '0;
+    end else begin
+      for (int index = 0; index < 4; index++)
+        tu_bytes[index] <= tu_bytes[index] + 8'(tu_carry[index]);
+      for (int index = 0; index < 3; index++)
+        tu_bytes_full[index] <= tu_carry[index] ? tu_bytes[index] == 8'hfe : tu_bytes[index] == 8'hff;
+    end
+  end
+
+  assign tus_done = tu_bytes;
 
   // status: core side
   sync_2ff u_status_acknowledge_sync (

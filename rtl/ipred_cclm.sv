@@ -79,6 +79,7 @@ module ipred_cclm
 
   // row above and column left of the region
   logic [7:0][9:0]  beat_samples;
+  logic             region_busy;
   logic             region_ready;
   logic             region_group_valid;
   logic [5:0]       region_group_address;
@@ -97,6 +98,7 @@ module ipred_cclm
     .region_luma       (region_luma),
     .region_luma_done  (region_luma_done),
     .beat_samples      (beat_samples),
+    .busy              (region_busy),
     .region_ready      (region_ready),
     .group_valid       (region_group_valid),
     .group_address     (region_group_address),
@@ -159,7 +161,7 @@ module ipred_cclm
     .region_valid       (region_group_valid),
     .region_address     (region_group_address),
     .region_values      (region_group_values),
-    .writers_busy       (downsample_busy || region_luma_late),
+    .writers_busy       (downsample_busy || region_luma_late || region_busy),
     .keep_bottom        (keep_bottom),
     .keep_right         (keep_right),
     .idle               (store_idle),

@@ -262,7 +262,7 @@ module ipred_cclm_downsample
     end
   end
 
-  // stage 2: operands of up to four windows
+  // stage 2: the window kind of each lane and the operands of up to four windows
   logic             s2_valid;
   logic             s2_last;
   logic [1:0]       s2_shape;
@@ -274,32 +274,38 @@ module ipred_cclm_downsample
   logic [3:0][9:0]  s2_top;
   logic             s2_upper_only;
 
-  // Lanes 0, 1 and lanes 2, 3 keep their own copies of the window kind and of the filter choice,
-  // because one register would steer the operands of all four lanes. The second copy loads only
-  // with a luma beat, which is all that stage 2 uses, so that synthesis keeps the two apart.
-  logic [1:0] s2_row_upper;
-  logic [1:0] s2_row_lower;
-  logic [1:0] s2_rows;
-  logic [1:0] s2_columns;
-  logic [1:0] s2_column_left;
-  logic [1:0] s2_collocated;
+  // Window kinds: upper row, lower row, 4x2 rows, 2x4 columns, left column and right column of
+  // a 1x8 beat, each with the six-tap or the five-tap filter. Every lane holds the kind one-hot in
+  // a copy of its own, so that the operand selects are local AND-OR gates.
+  localparam int KIND_UPPER = 0;
+  localparam int KIND_LOWER = 1;
+  localparam int KIND_ROWS = 2;
+  localparam int KIND_COLUMNS = 3;
+  localparam int KIND_LEFT = 4;
+  localparam int KIND_RIGHT = 5;
 
-  always_ff @(posedge clk) begin
-    s2_row_upper[0] <= s1_shape == SHAPE_8X1 && !s1_y[0];
-    s2_row_lower[0] <= s1_shape == SHAPE_8X1 && s1_y[0];
-    s2_rows[0] <= s1_shape == SHAPE_4X2;
-    s2_columns[0] <= s1_shape == SHAPE_2X4;
-    s2_column_left[0] <= s1_shape == SHAPE_1X8 && !s1_x[0];
-    s2_collocated[0] <= collocated;
-    if (s1_valid) begin
-      s2_row_upper[1] <= s1_shape == SHAPE_8X1 && !s1_y[0];
-      s2_row_lower[1] <= s1_shape == SHAPE_8X1 && s1_y[0];
-      s2_rows[1] <= s1_shape == SHAPE_4X2;
-      s2_columns[1] <= s1_shape == SHAPE_2X4;
-      s2_column_left[1] <= s1_shape == SHAPE_1X8 && !s1_x[0];
-      s2_collocated[1] <= collocated;
+  logic [5:0] kind;
+  logic [3:0] s2_rounded;
+
+  always_comb begin
+    kind = '0;
+    kind[KIND_UPPER] = s1_shape == SHAPE_8X1 && !s1_y[0];
+    kind[KIND_LOWER] = s1_shape == SHAPE_8X1 && s1_y[0];
+    kind[KIND_ROWS] = s1_shape == SHAPE_4X2;
+    kind[KIND_COLUMNS] = s1_shape == SHAPE_2X4;
+    kind[KIND_LEFT] = s1_shape == SHAPE_1X8 && !s1_x[0];
+    kind[KIND_RIGHT] = s1_shape == SHAPE_1X8 && s1_x[0];
+  end
+
+  logic [3:0][1:0][5:0] s2_kind;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_kind
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s2_kind[lane][0] <= collocated ? '0 : kind;
+      s2_kind[lane][1] <= collocated ? kind : '0;
+      s2_rounded[lane] <= !(kind[KIND_UPPER] || kind[KIND_LEFT]);
     end
-    s2_upper_only <= (s1_shape == SHAPE_8X1 && !s1_y[0]) || (s1_shape == SHAPE_1X8 && !s1_x[0]);
   end
 
   always_ff @(posedge clk) begin
@@ -315,87 +321,108 @@ module ipred_cclm_downsample
     s2_samples <= s1_samples;
     s2_left <= left;
     s2_top <= top;
+    s2_upper_only <= (s1_shape == SHAPE_8X1 && !s1_y[0]) || (s1_shape == SHAPE_1X8 && !s1_x[0]);
   end
 
-  // window sums without the part a partial sum carries, rounded unless they are the partial
-  logic             upper_only;
+  // Both filters go through one adder as X + Y + 2Z + 2W + U + V, rounded unless the window is
+  // a partial sum. For the six-tap filter the operands are the two rows' left, centre and right
+  // samples, for the five-tap filter the upper row's left, the sample above, the upper centre
+  // twice, the upper right and the lower centre. The sum is left in carry-save form.
   logic [3:0][12:0] sum;
+  logic [3:0][12:0] carry;
 
-  assign upper_only = s2_upper_only;
+  function automatic logic [1:0][12:0] compress(logic [12:0] first, logic [12:0] second, logic [12:0] third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
 
-  // Both filters go through one adder tree as X + Y + 2Z + 2W + U + V. For the six-tap filter
-  // the operands are the two rows' left, centre and right samples, for the five-tap filter the
-  // upper row's left, the sample above, the upper centre twice, the upper right and the lower
-  // centre.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [9:0]  above;
-      logic [9:0]  left0;
-      logic [9:0]  centre0;
-      logic [9:0]  right0;
-      logic [9:0]  left1;
-      logic [9:0]  centre1;
-      logic [9:0]  right1;
-      logic [9:0]  leading;
-      logic [12:0] operand_y;
-      logic [12:0] operand_w;
-      logic [12:0] operand_v;
-      {above, left0, centre0, right0, left1, centre1, right1} = '0;
+      logic [5:0]       six;
+      logic [5:0]       five;
+      logic [5:0]       any;
+      logic [9:0]       leading;
+      logic [9:0]       operand_x;
+      logic [9:0]       operand_y;
+      logic [9:0]       operand_z;
+      logic [9:0]       operand_w;
+      logic [9:0]       operand_u;
+      logic [9:0]       operand_v;
+      logic [1:0][12:0] first;
+      logic [1:0][12:0] second;
+      logic [1:0][12:0] third;
+      logic [1:0][12:0] fourth;
+      logic [1:0][12:0] fifth;
+      six = s2_kind[lane][0];
+      five = s2_kind[lane][1];
+      any = six | five;
       leading = lane == 0 ? s2_left[0] : s2_samples[2 * lane - 1];
-      if (s2_row_upper[lane / 2]) begin
-        above = s2_top[lane];
-        left0 = leading;
-        centre0 = s2_samples[2 * lane];
-        right0 = s2_samples[2 * lane + 1];
-      end else if (s2_row_lower[lane / 2]) begin
-        left1 = leading;
-        centre1 = s2_samples[2 * lane];
-        right1 = s2_samples[2 * lane + 1];
-      end else if (s2_rows[lane / 2]) begin
-        above = s2_top[lane];
-        left0 = lane[0] ? s2_samples[1] : s2_left[0];
-        centre0 = s2_samples[2 * lane[0]];
-        right0 = s2_samples[2 * lane[0] + 1];
-        left1 = lane[0] ? s2_samples[5] : s2_left[1];
-        centre1 = s2_samples[4 + 2 * lane[0]];
-        right1 = s2_samples[5 + 2 * lane[0]];
-      end else if (s2_columns[lane / 2]) begin
-        above = lane[0] ? s2_samples[2] : s2_top[0];
-        left0 = s2_left[2 * lane[0]];
-        centre0 = s2_samples[4 * lane[0]];
-        right0 = s2_samples[4 * lane[0] + 1];
-        left1 = s2_left[2 * lane[0] + 1];
-        centre1 = s2_samples[4 * lane[0] + 2];
-        right1 = s2_samples[4 * lane[0] + 3];
-      end else if (s2_column_left[lane / 2]) begin
-        above = lane == 0 ? s2_top[0] : s2_samples[2 * lane - 1];
-        left0 = s2_left[2 * lane];
-        centre0 = s2_samples[2 * lane];
-        left1 = s2_left[2 * lane + 1];
-        centre1 = s2_samples[2 * lane + 1];
-      end else begin
-        right0 = s2_samples[2 * lane];
-        right1 = s2_samples[2 * lane + 1];
-      end
-      operand_y = 13'(s2_collocated[lane / 2] ? above : left1);
-      operand_w = 13'(s2_collocated[lane / 2] ? centre0 : centre1);
-      operand_v = 13'(s2_collocated[lane / 2] ? centre1 : right1);
-      sum[lane] = 13'(left0) + operand_y + ((13'(centre0) + operand_w) << 1) + 13'(right0) + operand_v
-                  + (upper_only ? 13'd0 : 13'd4);
+
+      // left of the upper row
+      operand_x = ({10{any[KIND_UPPER]}} & leading)
+                  | ({10{any[KIND_ROWS]}} & (lane % 2 == 1 ? s2_samples[1] : s2_left[0]))
+                  | ({10{any[KIND_COLUMNS]}} & s2_left[2 * (lane % 2)])
+                  | ({10{any[KIND_LEFT]}} & s2_left[2 * lane]);
+
+      // above (five-tap) or left of the lower row (six-tap)
+      operand_y = ({10{five[KIND_UPPER] || five[KIND_ROWS]}} & s2_top[lane])
+                  | ({10{five[KIND_COLUMNS]}} & (lane % 2 == 1 ? s2_samples[2] : s2_top[0]))
+                  | ({10{five[KIND_LEFT]}} & (lane == 0 ? s2_top[0] : s2_samples[2 * lane - 1]))
+                  | ({10{six[KIND_LOWER]}} & leading)
+                  | ({10{six[KIND_ROWS]}} & (lane % 2 == 1 ? s2_samples[5] : s2_left[1]))
+                  | ({10{six[KIND_COLUMNS]}} & s2_left[2 * (lane % 2) + 1])
+                  | ({10{six[KIND_LEFT]}} & s2_left[2 * lane + 1]);
+
+      // centre of the upper row
+      operand_z = ({10{any[KIND_UPPER] || any[KIND_LEFT]}} & s2_samples[2 * lane])
+                  | ({10{any[KIND_ROWS]}} & s2_samples[2 * (lane % 2)])
+                  | ({10{any[KIND_COLUMNS]}} & s2_samples[4 * (lane % 2)]);
+
+      // centre of the upper row again (five-tap) or of the lower row (six-tap)
+      operand_w = ({10{five[KIND_UPPER] || five[KIND_LEFT]}} & s2_samples[2 * lane])
+                  | ({10{five[KIND_ROWS]}} & s2_samples[2 * (lane % 2)])
+                  | ({10{five[KIND_COLUMNS]}} & s2_samples[4 * (lane % 2)])
+                  | ({10{six[KIND_LOWER]}} & s2_samples[2 * lane])
+                  | ({10{six[KIND_ROWS]}} & s2_samples[4 + 2 * (lane % 2)])
+                  | ({10{six[KIND_COLUMNS]}} & s2_samples[4 * (lane % 2) + 2])
+                  | ({10{six[KIND_LEFT]}} & s2_samples[2 * lane + 1]);
+
+      // right of the upper row
+      operand_u = ({10{any[KIND_UPPER]}} & s2_samples[2 * lane + 1])
+                  | ({10{any[KIND_ROWS]}} & s2_samples[2 * (lane % 2) + 1])
+                  | ({10{any[KIND_COLUMNS]}} & s2_samples[4 * (lane % 2) + 1])
+                  | ({10{any[KIND_RIGHT]}} & s2_samples[2 * lane]);
+
+      // centre of the lower row (five-tap) or right of the lower row (six-tap)
+      operand_v = ({10{five[KIND_LOWER]}} & s2_samples[2 * lane])
+                  | ({10{five[KIND_ROWS]}} & s2_samples[4 + 2 * (lane % 2)])
+                  | ({10{five[KIND_COLUMNS]}} & s2_samples[4 * (lane % 2) + 2])
+                  | ({10{five[KIND_LEFT]}} & s2_samples[2 * lane + 1])
+                  | ({10{six[KIND_LOWER]}} & s2_samples[2 * lane + 1])
+                  | ({10{six[KIND_ROWS]}} & s2_samples[5 + 2 * (lane % 2)])
+                  | ({10{six[KIND_COLUMNS]}} & s2_samples[4 * (lane % 2) + 3])
+                  | ({10{six[KIND_RIGHT]}} & s2_samples[2 * lane + 1]);
+
+      first = compress(13'(operand_x), 13'(operand_y), 13'(operand_u));
+      second = compress(13'(operand_z) << 1, 13'(operand_w) << 1, 13'(operand_v));
+      third = compress(first[0], first[1], second[0]);
+      fourth = compress(third[0], third[1], second[1]);
+      fifth = compress(fourth[0], fourth[1], {10'd0, s2_rounded[lane], 2'd0});
+      sum[lane] = fifth[0];
+      carry[lane] = fifth[1];
     end
   end
 
-  // stage 3: the window sums
+  // stage 3: the window sums in carry-save form, with the partial sum they complete
   logic             s3_valid;
   logic             s3_last;
   logic             s3_upper_only;
   logic [1:0]       s3_shape;
   logic [1:0]       s3_span;
-  logic [1:0]       s3_held_span;
-  logic [1:0]       s3_partial_span;
   logic [5:0]       s3_x;
   logic [5:0]       s3_y;
   logic [3:0][12:0] s3_sum;
+  logic [3:0][12:0] s3_carry;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -403,83 +430,49 @@ module ipred_cclm_downsample
     else
       s3_valid <= s2_valid;
     s3_last <= s2_last;
-    s3_upper_only <= upper_only;
+    s3_upper_only <= s2_upper_only;
     s3_shape <= s2_shape;
     s3_span <= s2_span;
     s3_x <= s2_x;
     s3_y <= s2_y;
     s3_sum <= sum;
+    s3_carry <= carry;
   end
 
-  // The span picks the taps of the partial sums and of the held results, which is over a
-  // hundred selects. Lanes 2 and 3 of the partial sums and the held results take it from their
-  // own copies, loaded under conditions that differ only where the span is unused, so that
-  // synthesis keeps the copies apart.
-  always_ff @(posedge clk) begin
-    if (s2_valid)
-      s3_held_span <= s2_span;
-    if (s2_valid && (s2_shape == SHAPE_8X1 || s2_shape == SHAPE_1X8))
-      s3_partial_span <= s2_span;
-  end
-
-  // Partial sums of the upper row (8x1) or left column (1x8), and results waiting for the rest of
-  // their tile's row pair (8x1, 4x2) or column (2x4), in shift registers. A block's lines come in
-  // order and each beat of the second line meets its partner exactly span beats back, so the
-  // entries shift on every beat that writes or reads them and are read at a fixed tap.
+  // Partial sums of the upper row (8x1) or left column (1x8), in a shift register. A block's lines
+  // come in order and each beat of the second line meets its partner exactly span beats back, so
+  // the entries shift on every beat that writes or reads them and are read at a fixed tap. The tap
+  // of a second-line beat is decoded one-hot for every lane as the beat enters stage 3.
   logic [7:0][3:0][12:0] partial;
-  logic [7:0][3:0][9:0]  held;
-  logic [3:0][12:0]      partial_window;
-  logic [3:0][9:0]       held_window;
-  logic [3:0][9:0]       result;
-  logic [4:0]            x;
-  logic [4:0]            y;
-
-  assign x = s3_x[5:1];
-  assign y = s3_y[5:1];
+  logic [3:0][3:0]       s3_tap;
+  logic [3:0]            tap;
+  logic [3:0][12:0]      total;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      case (lane < 2 ? s3_span : s3_partial_span)
-        2'd0: partial_window[lane] = partial[0][lane];
-        2'd1: partial_window[lane] = partial[1][lane];
-        2'd2: partial_window[lane] = partial[3][lane];
-        default: partial_window[lane] = partial[7][lane];
-      endcase
-    end
-    case (s3_held_span)
-      2'd0: held_window = held[0];
-      2'd1: held_window = held[1];
-      2'd2: held_window = held[3];
-      default: held_window = held[7];
-    endcase
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [12:0] total;
-      if ((s3_shape == SHAPE_8X1 && s3_y[0]) || (s3_shape == SHAPE_1X8 && s3_x[0]))
-        total = s3_sum[lane] + partial_window[lane];
-      else
-        total = s3_sum[lane];
-      result[lane] = 10'(total >> 3);
+    tap = '0;
+    if ((s2_shape == SHAPE_8X1 && s2_y[0]) || (s2_shape == SHAPE_1X8 && s2_x[0]))
+      tap[s2_span] = 1'b1;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tap
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_tap[lane] <= tap;
     end
   end
 
-  // an even chroma row of 8x1 and 4x2 beats waits for the odd one; a 2x4 beat at the top of its
-  // tile waits for the one below unless it is its subpartition's last
-  logic result_valid;
-  logic keep;
-  logic column_held;
-
-  assign result_valid = s3_valid && !s3_upper_only;
   always_comb begin
-    case (s3_shape)
-      SHAPE_8X1: keep = result_valid && !y[0];
-      SHAPE_4X2: keep = result_valid && !y[0];
-      SHAPE_2X4: keep = result_valid && !y[1] && !s3_last;
-      default:   keep = 1'b0;
-    endcase
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [12:0]      window;
+      logic [1:0][12:0] merged;
+      window = ({13{s3_tap[lane][0]}} & partial[0][lane]) | ({13{s3_tap[lane][1]}} & partial[1][lane])
+               | ({13{s3_tap[lane][2]}} & partial[3][lane]) | ({13{s3_tap[lane][3]}} & partial[7][lane]);
+      merged = compress(s3_sum[lane], s3_carry[lane], window);
+      total[lane] = merged[0] + merged[1];
+    end
   end
 
   logic partial_clk;
-  logic held_clk;
 
   clock_gate u_partial_gate (
     .clk         (clk),
@@ -488,16 +481,79 @@ module ipred_cclm_downsample
     .gated_clk   (partial_clk)
   );
 
+  always_ff @(posedge partial_clk) begin
+    partial <= {partial[6:0], total};
+  end
+
+  // stage 4: the window results
+  logic             s4_valid;
+  logic             s4_last;
+  logic             s4_upper_only;
+  logic [1:0]       s4_shape;
+  logic [1:0]       s4_held_span;
+  logic [5:0]       s4_x;
+  logic [5:0]       s4_y;
+  logic [3:0][9:0]  result;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s4_valid <= 1'b0;
+    else
+      s4_valid <= s3_valid;
+    s4_last <= s3_last;
+    s4_upper_only <= s3_upper_only;
+    s4_shape <= s3_shape;
+    s4_x <= s3_x;
+    s4_y <= s3_y;
+    for (int lane = 0; lane < 4; lane++)
+      result[lane] <= 10'(total[lane] >> 3);
+    if (s3_valid)
+      s4_held_span <= s3_span;
+  end
+
+  // Results waiting for the rest of their tile's row pair (8x1, 4x2) or column (2x4), in a shift
+  // register read at a fixed tap like the partial sums.
+  logic [7:0][3:0][9:0]  held;
+  logic [3:0][9:0]       held_window;
+  logic [4:0]            x;
+  logic [4:0]            y;
+
+  assign x = s4_x[5:1];
+  assign y = s4_y[5:1];
+
+  always_comb begin
+    case (s4_held_span)
+      2'd0: held_window = held[0];
+      2'd1: held_window = held[1];
+      2'd2: held_window = held[3];
+      default: held_window = held[7];
+    endcase
+  end
+
+  // an even chroma row of 8x1 and 4x2 beats waits for the odd one; a 2x4 beat at the top of its
+  // tile waits for the one below unless it is its subpartition's last
+  logic result_valid;
+  logic keep;
+  logic column_held;
+
+  assign result_valid = s4_valid && !s4_upper_only;
+  always_comb begin
+    case (s4_shape)
+      SHAPE_8X1: keep = result_valid && !y[0];
+      SHAPE_4X2: keep = result_valid && !y[0];
+      SHAPE_2X4: keep = result_valid && !y[1] && !s4_last;
+      default:   keep = 1'b0;
+    endcase
+  end
+
+  logic held_clk;
+
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (result_valid && s3_shape != SHAPE_1X8),
+    .enable      (result_valid && s4_shape != SHAPE_1X8),
     .test_enable (test_enable),
     .gated_clk   (held_clk)
   );
-
-  always_ff @(posedge partial_clk) begin
-    partial <= {partial[6:0], s3_sum};
-  end
 
   always_ff @(posedge held_clk) begin
     held <= {held[6:0], result};
@@ -506,7 +562,7 @@ module ipred_cclm_downsample
   always_ff @(posedge clk) begin
     if (rst || region_start)
       column_held <= 1'b0;
-    else if (result_valid && s3_shape == SHAPE_2X4)
+    else if (result_valid && s4_shape == SHAPE_2X4)
       column_held <= keep;
   end
 
@@ -526,7 +582,7 @@ module ipred_cclm_downsample
   entry_t  result_entry;
   logic    result_out;
 
-  assign straddle = s3_shape == SHAPE_8X1 && x[1];
+  assign straddle = s4_shape == SHAPE_8X1 && x[1];
 
   // a row's values aligned to the tile row: two of a 4x2 beat, or a straddling row's left pair
   function automatic logic [3:0][9:0] aligned(logic [3:0][9:0] values, logic pairs, logic split);
@@ -540,21 +596,21 @@ module ipred_cclm_downsample
 
   always_comb begin
     logic [3:0] row_mask;
-    row_mask = s3_shape == SHAPE_4X2 ? (x[1] ? 4'b1100 : 4'b0011) : (straddle ? 4'b1100 : 4'b1111);
+    row_mask = s4_shape == SHAPE_4X2 ? (x[1] ? 4'b1100 : 4'b0011) : (straddle ? 4'b1100 : 4'b1111);
     result_entry.address = {y[4:2], x[4:2]};
     result_entry.column = 1'b1;
     result_entry.index = x[1:0];
     result_entry.mask = 4'b1111;
     result_entry.paired = 1'b0;
     result_entry.first = result;
-    result_entry.second = aligned(result, s3_shape == SHAPE_4X2, straddle);
-    case (s3_shape)
+    result_entry.second = aligned(result, s4_shape == SHAPE_4X2, straddle);
+    case (s4_shape)
       SHAPE_8X1, SHAPE_4X2: begin
         result_entry.column = 1'b0;
         result_entry.index = y[1:0] - 2'd1;
         result_entry.mask = row_mask;
         result_entry.paired = 1'b1;
-        result_entry.first = aligned(held_window, s3_shape == SHAPE_4X2, straddle);
+        result_entry.first = aligned(held_window, s4_shape == SHAPE_4X2, straddle);
       end
       SHAPE_2X4: begin
         if (column_held) begin
@@ -582,7 +638,7 @@ module ipred_cclm_downsample
   entry_t                hold_entry;
 
   assign hold_row = result_valid && straddle;
-  assign hold_close = hold_row && (y[1:0] == 2'd3 || s3_last);
+  assign hold_close = hold_row && (y[1:0] == 2'd3 || s4_last);
 
   always_comb begin
     hold_entry.address = hold_address;
@@ -638,13 +694,13 @@ module ipred_cclm_downsample
   // high), and region luma never meets write-back
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(s3_valid && s3_shape == SHAPE_1X8 && y[1])) else $error("ipred_cclm_downsample: 1x8 beat off its tile");
+      assert (!(s4_valid && s4_shape == SHAPE_1X8 && y[1])) else $error("ipred_cclm_downsample: 1x8 beat off its tile");
       assert (!(luma_beat && region_luma_valid)) else $error("ipred_cclm_downsample: region luma during write-back");
       assert (!(hold_pending && result_sent && hold_row)) else $error("ipred_cclm_downsample: hold reloaded while it waits");
     end
   end
 
-  // stage 4: entries out, the frontier rows a result finishes
+  // stage 5: entries out, the frontier rows a result finishes
   logic [15:0]      update_rows;
   logic [4:0]       update_value;
   logic             clear;
@@ -658,7 +714,7 @@ module ipred_cclm_downsample
       update_rows <= '0;
     end else begin
       result_sent <= result_out;
-      case (s3_shape)
+      case (s4_shape)
         SHAPE_8X1: update_rows <= result_valid && y[0] ? row_bit : '0;
         SHAPE_4X2: update_rows <= result_valid && y[0] ? row_bit : '0;
         SHAPE_2X4: update_rows <= result_valid && x[0] ? row_bit : '0;
@@ -666,7 +722,7 @@ module ipred_cclm_downsample
       endcase
     end
     result_held <= result_entry;
-    update_value <= s3_shape == SHAPE_8X1 ? x[4:1] + 5'd2 : x[4:1] + 5'd1;
+    update_value <= s4_shape == SHAPE_8X1 ? x[4:1] + 5'd2 : x[4:1] + 5'd1;
   end
 
   assign clear = rst || region_start;
@@ -691,8 +747,8 @@ module ipred_cclm_downsample
   assign entry = result_sent ? result_held : hold_entry;
 
   // A write-back beat counts as busy from stage 1 on, which keeps the late write-back valid away
-  // from the store and the job. Its entries reach the store three cycles later, so a word that
+  // from the store and the job. Its entries reach the store four cycles later, so a word that
   // goes back in between is only read and written once more.
-  assign busy = s1_valid || s2_valid || s3_valid || hold_pending || column_held;
+  assign busy = s1_valid || s2_valid || s3_valid || s4_valid || hold_pending || column_held;
 
 endmodule

@@ -27,40 +27,20 @@ module ipred_cclm_param (
 
   assign done = valid[7];
 
-  // stage 1: the pairs (0, 2) and (1, 3), and each of 0 and 2 against each of 1 and 3 both ways
-  logic       pair_low;
-  logic       pair_high;
-  logic [3:0] above;
-  logic [3:0] below;
-  logic       present2;
-
-  always_ff @(posedge clk) begin
-    present2 <= present;
-    pair_low <= luma[0] > luma[2];
-    pair_high <= luma[1] > luma[3];
-    for (int even = 0; even < 2; even++) begin
-      for (int odd = 0; odd < 2; odd++) begin
-        above[2 * even + odd] <= luma[2 * even] > luma[2 * odd + 1];
-        below[2 * even + odd] <= luma[2 * even] < luma[2 * odd + 1];
-      end
-    end
-  end
-
-  // Stage 2: the sorting network of the smaller and larger pairs as indices, then the averages.
-  // The smaller averages are read again in stages 7 and 8, so they are held rather than piped,
-  // which relies on models with neighbours starting at least six cycles apart.
+  // Stage 1: the pairs (0, 2) and (1, 3), each of 0 and 2 against each of 1 and 3 both ways, and
+  // from them the sorting network of the smaller and larger pairs. The four picks leave as one-hot
+  // selects, one copy for the luma and one for the chroma multiplexers.
   logic [1:0] min_first;
   logic [1:0] min_second;
   logic [1:0] max_first;
   logic [1:0] max_second;
-  logic [9:0] min_y;
-  logic [9:0] min_c;
-  logic [9:0] max_y;
-  logic [9:0] max_c;
-  logic       present3;
-  logic       low_clk;
+  logic       present2;
 
   always_comb begin
+    logic       pair_low;
+    logic       pair_high;
+    logic [3:0] above;
+    logic [3:0] below;
     logic [1:0] low0;
     logic [1:0] low1;
     logic [1:0] high0;
@@ -70,6 +50,14 @@ module ipred_cclm_param (
     logic [1:0] lo1;
     logic [1:0] hi0;
     logic [1:0] hi1;
+    pair_low = luma[0] > luma[2];
+    pair_high = luma[1] > luma[3];
+    for (int even = 0; even < 2; even++) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        above[2 * even + odd] = luma[2 * even] > luma[2 * odd + 1];
+        below[2 * even + odd] = luma[2 * even] < luma[2 * odd + 1];
+      end
+    end
     low0 = pair_low ? 2'd2 : 2'd0;
     low1 = pair_low ? 2'd0 : 2'd2;
     high0 = pair_high ? 2'd3 : 2'd1;
@@ -87,6 +75,40 @@ module ipred_cclm_param (
     max_second = hi1;
   end
 
+  logic [1:0][3:0] min_first_select;
+  logic [1:0][3:0] min_second_select;
+  logic [1:0][3:0] max_first_select;
+  logic [1:0][3:0] max_second_select;
+
+  always_ff @(posedge clk) begin
+    present2 <= present;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      min_first_select[copy] <= 4'b0001 << min_first;
+      min_second_select[copy] <= 4'b0001 << min_second;
+      max_first_select[copy] <= 4'b0001 << max_first;
+      max_second_select[copy] <= 4'b0001 << max_second;
+    end
+  end
+
+  // Stage 2: the averages. The smaller averages are read again in stages 7 and 8, so they are held
+  // rather than piped, which relies on models with neighbours starting at least six cycles apart.
+  logic [9:0] min_y;
+  logic [9:0] min_c;
+  logic [9:0] max_y;
+  logic [9:0] max_c;
+  logic       present3;
+  logic       low_clk;
+
+  function automatic logic [9:0] pick(logic [3:0][9:0] values, logic [3:0] select);
+    pick = '0;
+    for (int index = 0; index < 4; index++)
+      pick = pick | ({10{select[index]}} & values[index]);
+  endfunction
+
   function automatic logic [9:0] average(logic [9:0] first, logic [9:0] second);
     return 10'((11'(first) + 11'(second) + 11'd1) >> 1);
   endfunction
@@ -99,14 +121,14 @@ module ipred_cclm_param (
   );
 
   always_ff @(posedge low_clk) begin
-    min_y <= average(luma[min_first], luma[min_second]);
-    min_c <= average(chroma[min_first], chroma[min_second]);
+    min_y <= average(pick(luma, min_first_select[0]), pick(luma, min_second_select[0]));
+    min_c <= average(pick(chroma, min_first_select[1]), pick(chroma, min_second_select[1]));
   end
 
   always_ff @(posedge clk) begin
     present3 <= present2;
-    max_y <= average(luma[max_first], luma[max_second]);
-    max_c <= average(chroma[max_first], chroma[max_second]);
+    max_y <= average(pick(luma, max_first_select[0]), pick(luma, max_second_select[0]));
+    max_c <= average(pick(chroma, max_first_select[1]), pick(chroma, max_second_select[1]));
   end
 
   // at least six cycles between models with neighbours
@@ -168,9 +190,8 @@ module ipred_cclm_param (
 
   // stage 5: chroma range times the divisor significand (DivSigTable | 8)
   logic signed [15:0] product;
-  logic signed [15:0] rounding;
   logic signed [5:0]  exponent;
-  logic [3:0]         chroma_shift6;
+  logic [3:0]         halving_shift;
   logic               flat6;
   logic               present6;
 
@@ -200,28 +221,37 @@ module ipred_cclm_param (
     // the divisor is 8 to 15, so its top bit needs no row of its own
     product <= (16'(chroma_range5) <<< 3) + (divisor[2] ? 16'(chroma_range5) <<< 2 : 16'sd0)
                + (divisor[1] ? 16'(chroma_range5) <<< 1 : 16'sd0) + (divisor[0] ? 16'(chroma_range5) : 16'sd0);
-    rounding <= $signed(16'((17'd1 << chroma_shift) >> 1));
     exponent <= 6'sd3 + $signed({2'b00, luma_shift}) - $signed({2'b00, chroma_shift});
-    chroma_shift6 <= chroma_shift;
+    halving_shift <= chroma_shift - 4'd1;
     flat6 <= flat;
   end
 
-  // stage 6: slope and shift; a shift below one saturates the slope
+  // Stage 6: slope and shift; a shift below one saturates the slope. The rounded quotient
+  // (product + 2^(s-1)) >> s is taken as (t + 1) >> 1 with t = product >> (s - 1), so only its low
+  // bits and its sign need an adder. A zero chroma range has s = 0 and a zero product, which
+  // any shift keeps.
   logic signed [4:0] slope;
   logic [3:0]        shift;
   logic              flat7;
   logic              present7;
 
   always_ff @(posedge clk) begin
-    logic signed [15:0] rounded;
-    rounded = (product + rounding) >>> chroma_shift6;
+    logic signed [15:0] halved;
+    logic [5:0]         low;
+    halved = product >>> halving_shift;
+    low = 6'(halved) + 6'd1;
     present7 <= present6;
     if (exponent < 6'sd1) begin
       shift <= 4'd1;
-      slope <= rounded > 0 ? 5'sd15 : (rounded < 0 ? -5'sd15 : 5'sd0);
+      if (!halved[15] && halved != 16'sd0)
+        slope <= 5'sd15;
+      else if (halved[15] && halved != -16'sd1)
+        slope <= -5'sd15;
+      else
+        slope <= 5'sd0;
     end else begin
       shift <= 4'(exponent);
-      slope <= 5'(rounded);
+      slope <= 5'(low >> 1);
     end
     flat7 <= flat6;
   end
@@ -230,6 +260,7 @@ module ipred_cclm_param (
   logic signed [15:0] offset_product;
   logic signed [4:0]  slope8;
   logic [3:0]         shift8;
+  logic [1:0][3:0]    offset_shift;
   logic               flat8;
   logic               present8;
 
@@ -241,7 +272,25 @@ module ipred_cclm_param (
     flat8 <= flat7;
   end
 
+  // the low and the high byte of the shifted offset product take the shift from copies of their own
+  for (genvar copy = 0; copy < 2; copy++) begin : g_offset_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      offset_shift[copy] <= shift;
+    end
+  end
+
   // stage 8: offset; no neighbours gives the mid value, a flat luma range the chroma average
+  logic signed [15:0] offset_shifted;
+
+  always_comb begin
+    logic signed [15:0] low;
+    logic signed [15:0] high;
+    low = offset_product >>> offset_shift[0];
+    high = offset_product >>> offset_shift[1];
+    offset_shifted = {high[15:8], low[7:0]};
+  end
+
   always_ff @(posedge clk) begin
     if (!present8) begin
       a <= '0;
@@ -254,7 +303,7 @@ module ipred_cclm_param (
     end else begin
       a <= slope8;
       k <= shift8;
-      b <= $signed({6'd0, min_c}) - (offset_product >>> shift8);
+      b <= $signed({6'd0, min_c}) - offset_shifted;
     end
   end
 

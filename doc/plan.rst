@@ -50,13 +50,15 @@ the core's. The core takes a new configuration only while no picture is open, so
 stale only while the builder's command queue is empty, which an assertion in ``ipred_refbuild``
 checks.
 
-``core_rst_n`` is asserted asynchronously and released through ``reset_sync``, whose two flops
-have an asynchronous clear. The core registers take their reset from one such synchronizer. Each
-gated port (``desc_ready``, ``resid_ready``, ``xpred_ready``, ``recon_valid`` and ``bound_valid``)
-has a ``reset_sync`` of its own that gates only that port, so the placer can put it by the port,
-because the core reset reaches the ports only at the end of its long tree. The synchronizer's
-flops carry ``keep``, since synthesis would otherwise merge the six identical pairs into one. So
-no transfer happens from the moment ``core_rst_n`` falls. Every other core register has a synchronous reset, because the ASAP7 scan
+``core_rst_n`` is asserted asynchronously and released through ``reset_sync``, whose flops have an
+asynchronous clear. Its first stage feeds eleven second stages: one for each group of units (the
+sequencer with the descriptor input and the status crossing, the reference builder, the angular
+unit, the CCLM unit, the residual inputs, the reconstruction with the output buffers) and one for
+each gated port (``desc_ready``, ``resid_ready``, ``xpred_ready``, ``recon_valid`` and
+``bound_valid``). The placer can then put each copy by its loads, because a single reset tree
+reaches the ports and the far units only at its end. All copies sample the same first stage, so
+they release on the same edge. The flops carry ``keep``, since synthesis would otherwise merge the
+identical copies. So no transfer happens from the moment ``core_rst_n`` falls. Every other core register has a synchronous reset, because the ASAP7 scan
 flops have no reset pin. ``fabric_rst_n`` is the AHB
 HRESETn and is released synchronously by the system.
 

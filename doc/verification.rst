@@ -282,9 +282,10 @@ the reference array with older samples. The boundary never reads them, and no ot
 today.
 
 Copies of a register that exist only to split its fanout must differ in their inputs or all carry
-``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The six
-reset synchronizers (the core's and one per gated port) carry ``keep`` and stay apart, and the
-four-state case breaks all of them. No run can tell the synchronizers apart, so a port gated by
-the core's synchronizer or by another port's would pass the bench. The same holds for the per-lane
-copies of the Booth digits, the shift and the head pointer in ``ipred_cclm_job``, where only a
-copy that differs in value would show.
+``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The
+eleven second stages of the reset synchronizer carry ``keep`` and stay apart, and the four-state
+case breaks all of them. No run can tell the copies apart, so a unit or port wired to another's
+copy would pass the bench. The same holds for the per-lane copies of the Booth digits, the shift
+and the head pointer in ``ipred_cclm_job``, the window kinds and taps in
+``ipred_cclm_downsample``, the flags in ``ipred_cclm_region`` and the sort selects in
+``ipred_cclm_param``.

@@ -53,14 +53,28 @@ module ipred #(
 
   import ipred_pkg::*;
 
-  // reset
+  // Reset, one synchronizer with a second stage for every unit and every gated port, so that
+  // each reset tree starts by its own loads and no port gate waits for the end of the core's tree.
   logic core_reset;
+  logic builder_reset;
+  logic angular_reset;
+  logic cclm_reset;
+  logic input_reset;
+  logic recon_reset;
+  logic desc_port_reset;
+  logic resid_port_reset;
+  logic xpred_port_reset;
+  logic recon_port_reset;
+  logic bound_port_reset;
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .OUTPUTS (11)
+  ) u_core_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .core_reset (core_reset)
+    .core_reset ({bound_port_reset, recon_port_reset, xpred_port_reset, resid_port_reset, desc_port_reset,
+                  recon_reset, input_reset, cclm_reset, angular_reset, builder_reset, core_reset})
   );
 
   // configuration and status
@@ -170,7 +184,7 @@ module ipred #(
     .WIDTH (256)
   ) u_resid_in (
     .clk         (core_clk),
-    .rst         (core_reset),
+    .rst         (input_reset),
     .test_enable (scan_en),
     .in_valid    (resid_valid),
     .in_ready    (resid_in_ready),
@@ -184,7 +198,7 @@ module ipred #(
     .WIDTH (80)
   ) u_xpred_in (
     .clk         (core_clk),
-    .rst         (core_reset),
+    .rst         (input_reset),
     .test_enable (scan_en),
     .in_valid    (xpred_valid),
     .in_ready    (xpred_in_ready),
@@ -194,36 +208,9 @@ module ipred #(
     .out_data    (xpred_core_data)
   );
 
-  // Every gated port has a reset synchronizer of its own, so that the gate's release comes from
-  // two flops by the port rather than from the end of the core reset tree.
-  logic desc_reset;
-  logic resid_reset;
-  logic xpred_reset;
-
-  reset_sync u_desc_port_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .core_reset (desc_reset)
-  );
-
-  reset_sync u_resid_port_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .core_reset (resid_reset)
-  );
-
-  reset_sync u_xpred_port_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .core_reset (xpred_reset)
-  );
-
-  assign desc_ready = desc_in_ready && !picture_hold && !desc_reset;
-  assign resid_ready = resid_in_ready && !resid_reset;
-  assign xpred_ready = xpred_in_ready && !xpred_reset;
+  assign desc_ready = desc_in_ready && !picture_hold && !desc_port_reset;
+  assign resid_ready = resid_in_ready && !resid_port_reset;
+  assign xpred_ready = xpred_in_ready && !xpred_port_reset;
 
   // sequencer
   logic        command_valid;
@@ -349,7 +336,7 @@ module ipred #(
 
   ipred_refbuild u_refbuild (
     .clk                      (core_clk),
-    .rst                      (core_reset),
+    .rst                      (builder_reset),
     .test_enable              (scan_en),
     .config_core              (config_builder),
     .command_valid            (command_valid),
@@ -432,7 +419,7 @@ module ipred #(
     .LANES (LANES)
   ) u_angular (
     .clk                  (core_clk),
-    .rst                  (core_reset),
+    .rst                  (angular_reset),
     .test_enable          (scan_en),
     .angular_job_valid    (angular_job_valid),
     .angular_job_ready    (angular_job_ready),
@@ -450,7 +437,7 @@ module ipred #(
     .LANES (LANES)
   ) u_cclm (
     .clk                    (core_clk),
-    .rst                    (core_reset),
+    .rst                    (cclm_reset),
     .test_enable            (scan_en),
     .chroma_collocated      (cclm_collocated_copy),
     .ctu_log2_minus5        (cclm_ctu_copy),
@@ -485,7 +472,7 @@ module ipred #(
 
   ipred_residbuf u_residbuf (
     .clk              (core_clk),
-    .rst              (core_reset),
+    .rst              (input_reset),
     .test_enable      (scan_en),
     .resid_valid      (resid_core_valid),
     .resid_ready      (resid_core_ready),
@@ -497,7 +484,7 @@ module ipred #(
 
   ipred_recon u_recon (
     .clk                   (core_clk),
-    .rst                   (core_reset),
+    .rst                   (recon_reset),
     .test_enable           (scan_en),
     .lmcs_enable           (config_core.lmcs_enable),
     .lmcs_min_bin          (config_core.lmcs_min_bin),
@@ -538,28 +525,12 @@ module ipred #(
   // output streams, valid low from the moment the core reset asserts
   logic recon_out_valid;
   logic bound_out_valid;
-  logic recon_reset;
-  logic bound_reset;
-
-  reset_sync u_recon_port_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .core_reset (recon_reset)
-  );
-
-  reset_sync u_bound_port_reset (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .core_reset (bound_reset)
-  );
 
   skid_buffer #(
     .WIDTH (96)
   ) u_recon_out (
     .clk         (core_clk),
-    .rst         (core_reset),
+    .rst         (recon_reset),
     .test_enable (scan_en),
     .in_valid    (recon_core_valid),
     .in_ready    (recon_core_ready),
@@ -573,7 +544,7 @@ module ipred #(
     .WIDTH (80)
   ) u_bound_out (
     .clk         (core_clk),
-    .rst         (core_reset),
+    .rst         (recon_reset),
     .test_enable (scan_en),
     .in_valid    (bound_core_valid),
     .in_ready    (bound_core_ready),
@@ -583,8 +554,8 @@ module ipred #(
     .out_data    (bound_data)
   );
 
-  assign recon_valid = recon_out_valid && !recon_reset;
-  assign bound_valid = bound_out_valid && !bound_reset;
+  assign recon_valid = recon_out_valid && !recon_port_reset;
+  assign bound_valid = bound_out_valid && !bound_port_reset;
 
   // scan chains are stitched in the flow
   assign scan_out = '0;

@@ -10,9 +10,9 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "scripts"))
 import netlist_sim  # noqa: E402
 
-# The core's synchronizer and the five of the gated ports are all broken, with any copies that
-# timing repair made of their flops.
-CLEARED_FLOP = re.compile(r"(DFFASR\w+\s+\\?u_(?:core|\w+_port)_reset\.\S+\s*\((?:[^;]*?))\.RESETN\s*\(\s*[^()\s]+\s*\)", re.S)
+# The synchronizer's first stage and the second stages of every unit and gated port are all
+# broken, with any copies that timing repair made of them.
+CLEARED_FLOP = re.compile(r"(DFFASR\w+\s+\\?u_core_reset\.\S+\s*\((?:[^;]*?))\.RESETN\s*\(\s*[^()\s]+\s*\)", re.S)
 SYNCHRONIZER_FLOPS = 12
 
 

@@ -8,6 +8,6 @@ of the check must fail on it, which `scripts/run_xcheck.sh --selftest` confirms.
 of the block and nothing else uses it.
 
 `break_reset.py` does the same for a gate netlist. It writes a copy in which `RESETN` of the flops
-of every reset synchronizer (`u_core_reset` and the five `u_*_port_reset`) is tied high, so the
-core reset no longer acts without a clock and the synchronizers start unknown.
+of `u_core_reset` (its first stage and the eleven second stages of the units and gated ports) is
+tied high, so the core reset no longer acts without a clock and the synchronizer starts unknown.
 `scripts/run_xcheck.sh --netlist FILE --selftest` must fail every part on that copy.

@@ -654,8 +654,6 @@ module ipred_cclm_downsample
 
   // The hold's entry waits while a result entry leaves. The next straddling row of the block
   // comes two beats after the close at the earliest, so its registers are still intact.
-  logic result_sent;
-
   always_ff @(posedge clk) begin
     if (rst || region_start) begin
       hold_rows <= '0;
@@ -666,7 +664,7 @@ module ipred_cclm_downsample
     end else begin
       if (hold_row)
         hold_rows[y[1:0]] <= 1'b1;
-      if (!result_sent)
+      if (!result_out)
         hold_pending <= 1'b0;
     end
     if (hold_row)
@@ -696,24 +694,21 @@ module ipred_cclm_downsample
     if (!rst) begin
       assert (!(s4_valid && s4_shape == SHAPE_1X8 && y[1])) else $error("ipred_cclm_downsample: 1x8 beat off its tile");
       assert (!(luma_beat && region_luma_valid)) else $error("ipred_cclm_downsample: region luma during write-back");
-      assert (!(hold_pending && result_sent && hold_row)) else $error("ipred_cclm_downsample: hold reloaded while it waits");
+      assert (!(hold_pending && result_out && hold_row)) else $error("ipred_cclm_downsample: hold reloaded while it waits");
     end
   end
 
-  // stage 5: entries out, the frontier rows a result finishes
+  // stage 5: the frontier rows a result finishes
   logic [15:0]      update_rows;
   logic [4:0]       update_value;
   logic             clear;
-  entry_t           result_held;
 
   always_ff @(posedge clk) begin
     logic [15:0] row_bit;
     row_bit = 16'd1 << y[4:1];
     if (rst || region_start) begin
-      result_sent <= 1'b0;
       update_rows <= '0;
     end else begin
-      result_sent <= result_out;
       case (s4_shape)
         SHAPE_8X1: update_rows <= result_valid && y[0] ? row_bit : '0;
         SHAPE_4X2: update_rows <= result_valid && y[0] ? row_bit : '0;
@@ -721,7 +716,6 @@ module ipred_cclm_downsample
         default:   update_rows <= result_valid && x[0] ? row_bit | row_bit << 1 : '0;
       endcase
     end
-    result_held <= result_entry;
     update_value <= s4_shape == SHAPE_8X1 ? x[4:1] + 5'd2 : x[4:1] + 5'd1;
   end
 
@@ -742,12 +736,13 @@ module ipred_cclm_downsample
     end
   end
 
-  // the hold's entry leaves from its own registers
-  assign entry_valid = result_sent || hold_pending;
-  assign entry = result_sent ? result_held : hold_entry;
+  // A result's entry leaves from stage 4 and the hold's from its own registers. The store loads
+  // either into a register straight away.
+  assign entry_valid = result_out || hold_pending;
+  assign entry = result_out ? result_entry : hold_entry;
 
   // A write-back beat counts as busy from stage 1 on, which keeps the late write-back valid away
-  // from the store and the job. Its entries reach the store four cycles later, so a word that
+  // from the store and the job. Its entries reach the store three cycles later, so a word that
   // goes back in between is only read and written once more.
   assign busy = s1_valid || s2_valid || s3_valid || s4_valid || hold_pending || column_held;
 

@@ -44,9 +44,10 @@ module ipred_cclm_job
     $error("ipred_cclm_job is written for 8 lanes");
   end
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     BOUNDS,
+    SIZES,
     WAIT,
     PICK
   } state_t;
@@ -96,10 +97,14 @@ module ipred_cclm_job
     left_below <= cclm_job.left_below_available;
   end
 
-  // numSampT, numSampL and the four-sample case
+  // numSampT, numSampL and the four-sample case, registered in the bounds cycle
+  logic       next_four;
+  logic [6:0] next_top_count;
+  logic [6:0] next_left_count;
   logic       four;
   logic [6:0] top_count;
   logic [6:0] left_count;
+  logic       bounds_clk;
 
   always_comb begin
     logic [6:0] width;
@@ -110,24 +115,37 @@ module ipred_cclm_job
     height = 7'd1 << block.log2_height;
     right = top_right < height ? top_right : height;
     below = left_below < width ? left_below : width;
-    four = !(lm && top_available && left_available);
-    top_count = '0;
-    left_count = '0;
+    next_four = !(lm && top_available && left_available);
+    next_top_count = '0;
+    next_left_count = '0;
     if (top_available && lm)
-      top_count = width;
+      next_top_count = width;
     else if (top_available && lm_top)
-      top_count = width + right;
+      next_top_count = width + right;
     if (left_available && lm)
-      left_count = height;
+      next_left_count = height;
     else if (left_available && lm_left)
-      left_count = height + below;
+      next_left_count = height + below;
   end
 
-  // startPos, pickStep and cnt per side (0 top, 1 left), and the furthest pick
+  clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (state == BOUNDS),
+    .test_enable (test_enable),
+    .gated_clk   (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
+    four <= next_four;
+    top_count <= next_top_count;
+    left_count <= next_left_count;
+  end
+
+  // startPos, pickStep and cnt per side (0 top, 1 left), and the three terms of the furthest pick
   logic [1:0][5:0] next_start;
   logic [1:0][5:0] next_step;
   logic [1:0][2:0] next_picks;
-  logic [1:0][5:0] furthest;
+  logic [1:0][5:0] next_twice;
   logic [1:0][5:0] start;
   logic [1:0][5:0] step;
   logic [1:0][2:0] picks;
@@ -145,44 +163,62 @@ module ipred_cclm_job
       next_start[side] = 6'(first);
       next_step[side] = 6'(stride);
       next_picks[side] = count == '0 ? 3'd0 : (four ? 3'd4 : 3'd2);
-      furthest[side] = 6'(first + (four ? 7'd3 * stride : stride));
+      next_twice[side] = four ? 6'(stride) << 1 : 6'd0;
     end
   end
 
-  // readiness: the frontier of a quad row counts its finished 2x2 quads from the left; the
-  // block's last quad, the furthest top pick's and the lowest left pick's must be finished
-  logic [2:0] total;
-  logic [3:0] bottom;
-  logic [3:0] above;
-  logic [3:0] down;
-  logic [4:0] bottom_quads;
-  logic [4:0] above_quads;
-  logic [4:0] down_quads;
-  logic       top_inside;
-  logic       left_inside;
-  logic       ready;
-  logic [1:0] pending;
-
-  logic       bounds_clk;
+  // Readiness: the frontier of a quad row counts its finished 2x2 quads from the left; the
+  // block's last quad, the furthest top pick's and the lowest left pick's must be finished. The
+  // sizes cycle works out the quad rows, one-hot, and the quads that must be finished in them.
+  // The furthest pick adds up in carry-save form with the block's position, 6 bits wide like the
+  // store's coordinates.
+  logic [2:0]  total;
+  logic [15:0] bottom_row;
+  logic [15:0] above_row;
+  logic [15:0] down_row;
+  logic [4:0]  bottom_quads;
+  logic [4:0]  above_quads;
+  logic [4:0]  down_quads;
+  logic        top_inside;
+  logic        left_inside;
+  logic        ready;
+  logic [1:0]  pending;
+  logic        sizes_clk;
 
   assign total = picks[0] + picks[1];
 
-  clock_gate u_bounds_gate (
+  function automatic logic [5:0] add_four(logic [5:0] first, logic [5:0] second, logic [5:0] third, logic [5:0] fourth);
+    logic [5:0] sum;
+    logic [5:0] carry;
+    logic [5:0] sum2;
+    logic [5:0] carry2;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    sum2 = sum ^ carry ^ fourth;
+    carry2 = ((sum & carry) | (sum & fourth) | (carry & fourth)) << 1;
+    return sum2 + carry2;
+  endfunction
+
+  clock_gate u_sizes_gate (
     .clk         (clk),
-    .enable      (state == BOUNDS),
+    .enable      (state == SIZES),
     .test_enable (test_enable),
-    .gated_clk   (bounds_clk)
+    .gated_clk   (sizes_clk)
   );
 
-  always_ff @(posedge bounds_clk) begin
+  always_ff @(posedge sizes_clk) begin
+    logic [5:0] top_reach;
+    logic [5:0] left_reach;
+    top_reach = add_four(6'(block.x) + 6'd2, next_start[0], next_step[0], next_twice[0]);
+    left_reach = add_four(6'(block.y), next_start[1], next_step[1], next_twice[1]);
     start <= next_start;
     step <= next_step;
     picks <= next_picks;
-    bottom <= 4'((6'(block.y) + (6'd1 << block.log2_height) - 6'd1) >> 1);
+    bottom_row <= 16'd1 << 4'((6'(block.y) + (6'd1 << block.log2_height) - 6'd1) >> 1);
     bottom_quads <= 5'((6'(block.x) + (6'd1 << block.log2_width)) >> 1);
-    above <= 4'((block.y - 5'd1) >> 1);
-    above_quads <= 5'((6'(block.x) + furthest[0]) >> 1) + 5'd1;
-    down <= 4'((6'(block.y) + furthest[1]) >> 1);
+    above_row <= 16'd1 << 4'((block.y - 5'd1) >> 1);
+    above_quads <= 5'(top_reach >> 1);
+    down_row <= 16'd1 << 4'(left_reach >> 1);
     down_quads <= 5'((block.x - 5'd1) >> 1) + 5'd1;
     top_inside <= next_picks[0] != '0 && block.y != '0;
     left_inside <= next_picks[1] != '0 && block.x != '0;
@@ -194,12 +230,9 @@ module ipred_cclm_job
     logic [4:0] down_count;
     {bottom_count, above_count, down_count} = '0;
     for (int index = 0; index < 16; index++) begin
-      if (bottom == 4'(index))
-        bottom_count = frontier[index];
-      if (above == 4'(index))
-        above_count = frontier[index];
-      if (down == 4'(index))
-        down_count = frontier[index];
+      bottom_count = bottom_count | ({5{bottom_row[index]}} & frontier[index]);
+      above_count = above_count | ({5{above_row[index]}} & frontier[index]);
+      down_count = down_count | ({5{down_row[index]}} & frontier[index]);
     end
     ready = region_ready && store_idle && pending != 2'd2 && bottom_count >= bottom_quads
             && (!top_inside || above_count >= above_quads) && (!left_inside || down_count >= down_quads);
@@ -278,6 +311,8 @@ module ipred_cclm_job
           if (cclm_job_valid)
             state <= BOUNDS;
         BOUNDS:
+          state <= SIZES;
+        SIZES:
           state <= WAIT;
         WAIT:
           if (ready)
@@ -388,8 +423,9 @@ module ipred_cclm_job
   // model
   logic               model_done;
   logic signed [4:0]  model_a;
-  logic signed [15:0] model_b;
   logic [3:0]         model_k;
+  logic [9:0]         model_base;
+  logic signed [15:0] model_product;
 
   ipred_cclm_param u_param (
     .clk         (clk),
@@ -400,9 +436,10 @@ module ipred_cclm_job
     .luma        (luma_picked),
     .chroma      (chroma_picked),
     .done        (model_done),
-    .a           (model_a),
-    .b           (model_b),
-    .k           (model_k)
+    .a              (model_a),
+    .k              (model_k),
+    .base           (model_base),
+    .offset_product (model_product)
   );
 
   // The model starts the cycle after the last pick lands and reads the picks in its first two
@@ -417,8 +454,9 @@ module ipred_cclm_job
   typedef struct packed {
     block_t             block;
     logic signed [4:0]  a;
-    logic signed [15:0] b;
     logic [3:0]         k;
+    logic [9:0]         base;
+    logic signed [15:0] product;
   } model_t;
 
   model_t [1:0]  models;
@@ -474,8 +512,9 @@ module ipred_cclm_job
 
     always_ff @(posedge line_clk) begin
       models[entry].a <= model_a;
-      models[entry].b <= model_b;
       models[entry].k <= model_k;
+      models[entry].base <= model_base;
+      models[entry].product <= model_product;
     end
   end
 
@@ -495,7 +534,11 @@ module ipred_cclm_job
   logic                  beat_granted;
   logic                  pop;
 
-  assign take = !predicting && model_ready[model_out];
+  // A model that the back waits for is taken as it is done, straight from the model pipeline.
+  logic model_bypass;
+
+  assign model_bypass = !model_ready[model_out] && model_done && model_fill == model_out;
+  assign take = !predicting && (model_ready[model_out] || model_bypass);
   assign narrow = current.block.log2_width == 3'd2;
   assign width = 6'd1 << current.block.log2_width;
   assign height = 6'd1 << current.block.log2_height;
@@ -555,8 +598,52 @@ module ipred_cclm_job
     .gated_clk   (current_clk)
   );
 
+  model_t current_model;
+
+  always_comb begin
+    current_model = models[model_out];
+    if (model_bypass) begin
+      current_model.a = model_a;
+      current_model.k = model_k;
+      current_model.base = model_base;
+      current_model.product = model_product;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge current_clk) begin
-    current <= models[model_out];
+    current <= current_model;
+  end
+
+  // The offset b is the base less the product shifted by k, worked out the cycle after the take
+  // with a copy of the shift of its own. The block's first beat is complete a cycle later at the
+  // earliest.
+  logic               offset_load;
+  logic               offset_clk;
+  logic [3:0]         offset_shift;
+  logic signed [15:0] offset;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      offset_load <= 1'b0;
+    else
+      offset_load <= take;
+  end
+
+  (* keep *)
+  always_ff @(posedge current_clk) begin
+    offset_shift <= current_model.k;
+  end
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (offset_load),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    offset <= $signed({6'd0, current.base}) - (current.product >>> offset_shift);
   end
 
   // beat words land one cycle after the grant; a beat is complete with its last word
@@ -587,7 +674,6 @@ module ipred_cclm_job
   logic [3:0][9:0] second_row;
   logic            low_clk;
   logic            high_clk;
-  logic            model_clk;
   logic            beat_complete;
 
   always_comb begin
@@ -621,7 +707,7 @@ module ipred_cclm_job
   always_ff @(posedge high_clk) begin
     beat[7:4] <= landing_narrow ? second_row : first_row;
     beat_last <= landing_final;
-    beat_b <= current.b;
+    beat_b <= offset;
     beat_k <= current.k;
   end
 
@@ -853,6 +939,8 @@ module ipred_cclm_job
         else $error("ipred_cclm_job: beat overwritten");
       assert (head_valid == queued[head])
         else $error("ipred_cclm_job: output valid lost its entry");
+      assert (!(offset_load && beat_complete))
+        else $error("ipred_cclm_job: beat completed before its offset");
     end
   end
 

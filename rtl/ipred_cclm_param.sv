@@ -1,7 +1,8 @@
 // Linear model of a CCLM block from its selected neighbours: the averages of the two smallest and
-// the two largest downsampled luma values (with their chroma), then slope a, shift k and offset b
-// with the 16-entry divisor table. Eight pipeline stages. The neighbours must hold for the first
-// two, which compare them and pick the four that are averaged.
+// the two largest downsampled luma values (with their chroma), then slope a and shift k with the
+// 16-entry divisor table, and the offset b as a base less a product shifted by k. Seven pipeline
+// stages. The neighbours must hold for the first two, which compare them and pick the four that
+// are averaged.
 module ipred_cclm_param (
   input  logic               clk,
   input  logic               rst,
@@ -12,20 +13,21 @@ module ipred_cclm_param (
   input  logic [3:0][9:0]    chroma,
   output logic               done,
   output logic signed [4:0]  a,
-  output logic signed [15:0] b,
-  output logic [3:0]         k
+  output logic [3:0]         k,
+  output logic [9:0]         base,
+  output logic signed [15:0] offset_product
 );
 
-  logic [7:0] valid;
+  logic [6:0] valid;
 
   always_ff @(posedge clk) begin
     if (rst)
       valid <= '0;
     else
-      valid <= {valid[6:0], start};
+      valid <= {valid[5:0], start};
   end
 
-  assign done = valid[7];
+  assign done = valid[6];
 
   // Stage 1: the pairs (0, 2) and (1, 3), each of 0 and 2 against each of 1 and 3 both ways, and
   // from them the sorting network of the smaller and larger pairs. The four picks leave as one-hot
@@ -94,8 +96,8 @@ module ipred_cclm_param (
     end
   end
 
-  // Stage 2: the averages. The smaller averages are read again in stages 7 and 8, so they are held
-  // rather than piped, which relies on models with neighbours starting at least six cycles apart.
+  // Stage 2: the averages. The smaller averages are read again in stage 7, so they are held rather
+  // than piped, which relies on models with neighbours starting at least six cycles apart.
   logic [9:0] min_y;
   logic [9:0] min_c;
   logic [9:0] max_y;
@@ -256,54 +258,25 @@ module ipred_cclm_param (
     flat7 <= flat6;
   end
 
-  // stage 7: slope times the smaller luma average
-  logic signed [15:0] offset_product;
-  logic signed [4:0]  slope8;
-  logic [3:0]         shift8;
-  logic [1:0][3:0]    offset_shift;
-  logic               flat8;
-  logic               present8;
-
+  // Stage 7: slope times the smaller luma average, and the model out. No neighbours gives the
+  // mid value and a flat luma range the chroma average as the offset, with a zero slope and
+  // product. The job subtracts the shifted product from the base once it takes the model.
   always_ff @(posedge clk) begin
-    present8 <= present7;
-    offset_product <= slope * $signed({1'b0, min_y});
-    slope8 <= slope;
-    shift8 <= shift;
-    flat8 <= flat7;
-  end
-
-  // the low and the high byte of the shifted offset product take the shift from copies of their own
-  for (genvar copy = 0; copy < 2; copy++) begin : g_offset_shift
-    (* keep *)
-    always_ff @(posedge clk) begin
-      offset_shift[copy] <= shift;
-    end
-  end
-
-  // stage 8: offset; no neighbours gives the mid value, a flat luma range the chroma average
-  logic signed [15:0] offset_shifted;
-
-  always_comb begin
-    logic signed [15:0] low;
-    logic signed [15:0] high;
-    low = offset_product >>> offset_shift[0];
-    high = offset_product >>> offset_shift[1];
-    offset_shifted = {high[15:8], low[7:0]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!present8) begin
+    if (!present7) begin
       a <= '0;
       k <= '0;
-      b <= 16'sd512;
-    end else if (flat8) begin
+      base <= 10'd512;
+      offset_product <= '0;
+    end else if (flat7) begin
       a <= '0;
       k <= '0;
-      b <= $signed({6'd0, min_c});
+      base <= min_c;
+      offset_product <= '0;
     end else begin
-      a <= slope8;
-      k <= shift8;
-      b <= $signed({6'd0, min_c}) - offset_shifted;
+      a <= slope;
+      k <= shift;
+      base <= min_c;
+      offset_product <= slope * $signed({1'b0, min_y});
     end
   end
 

@@ -281,6 +281,9 @@ A MIP job whose lines are fully available skips the corner reads and leaves the 
 the reference array with older samples. The boundary never reads them, and no other reader exists
 today.
 
+``TU_COUNT`` reaches at most 1,536 in any run, so the carries into the third and fourth bytes of
+the status crossing's TU counter are not tested by the bench.
+
 Copies of a register that exist only to split its fanout must differ in their inputs or all carry
 ``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The
 eleven second stages of the reset synchronizer carry ``keep`` and stay apart, and the four-state

@@ -99,8 +99,7 @@ module ipred_cclm_downsample
   always_comb begin
     row_window = '0;
     for (int index = 0; index < 8; index++)
-      if (block == 3'(index))
-        row_window = last_in_row[8 * index +: 8];
+      row_window = row_window | ({80{block == 3'(index)}} & last_in_row[8 * index +: 8]);
     for (int row = 0; row < 8; row++) begin
       case (s1_shape)
         SHAPE_8X1: own_first[row] = s1_samples[0];
@@ -141,13 +140,11 @@ module ipred_cclm_downsample
   assign odd_index = pair[3:1];
 
   always_comb begin
-    even_window = even_pairs[0];
-    odd_window = odd_pairs[0];
-    for (int index = 1; index < 8; index++) begin
-      if (even_index == 3'(index))
-        even_window = even_pairs[index];
-      if (odd_index == 3'(index))
-        odd_window = odd_pairs[index];
+    even_window = '0;
+    odd_window = '0;
+    for (int index = 0; index < 8; index++) begin
+      even_window = even_window | ({20{even_index == 3'(index)}} & even_pairs[index]);
+      odd_window = odd_window | ({20{odd_index == 3'(index)}} & odd_pairs[index]);
     end
     column_window = pair[0] ? {even_window, odd_window} : {odd_window, even_window};
     for (int lane = 0; lane < 4; lane++) begin

@@ -303,12 +303,6 @@ bench never reaches that cycle with a run or without the mapping, so removing ei
 unnoticed. A second beat that comes late after such an arming is seen only when the ``mip`` case is
 played with random gaps, which no bench run does.
 
-Copies of a register that exist only to split its fanout must differ in their inputs or all carry
-``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The two
-reset synchronizers of the core are identical in this way and are merged, so the four-state case
-breaks both. Bits of one vector merge even when the block that assigns them carries ``keep``, so
-each copy must be a variable of its own, as the angular lanes' negate copies are.
-
 The angular unit holds copies that only split fanout: three of the beat pattern, four of each
 lane's negate flag, and the window base and swap copies. A fault in one copy changes only the
 logic behind it. No mutant has been run on a single copy, so we do not know that the bench
@@ -322,3 +316,16 @@ Yosys crashed with a segmentation fault in FSM extraction after it had taken the
 pattern copies, two-bit registers loaded with a choice of constants, for state registers. Those
 registers and the first decode register carry ``fsm_encoding = "none"``. Another register of this
 kind without the attribute may crash synthesis in the same way.
+
+``TU_COUNT`` reaches at most 1,536 in any run, so the carries into the third and fourth bytes of
+the status crossing's TU counter are not tested by the bench.
+
+Copies of a register that exist only to split its fanout must differ in their inputs or all carry
+``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The
+eleven second stages of the reset synchronizer carry ``keep`` and stay apart, and the four-state
+case breaks all of them. No run can tell the copies apart, so a unit or port wired to another's
+copy would pass the bench. The same holds for the per-lane copies of the Booth digits, the shift
+and the head pointer in ``ipred_cclm_job``, the window kinds and taps in
+``ipred_cclm_downsample``, the flags in ``ipred_cclm_region`` and the sort selects in
+``ipred_cclm_param``. Bits of one vector merge even when the block that assigns them carries
+``keep``, so each copy must be a variable of its own, as the angular lanes' negate copies are.

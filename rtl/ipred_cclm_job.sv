@@ -1,10 +1,10 @@
 // CCLM jobs in three overlapped parts: the front takes a job once its luma and neighbours are in
 // the store, reads the selected neighbours and releases the references; the model pipeline derives
 // a, b and k; the back reads the downsampled block and predicts it in beats of eight, all eight
-// samples a cycle. A beat passes the beat register, the lane products and a two-entry output
-// queue, each holding it until the next has room, and reads run at most four beats ahead of the
-// output. Up to two models wait between front and back, and neighbour reads take the store
-// before beat reads.
+// samples a cycle. A beat passes the beat register, the lane products, the lane sums and a
+// two-entry output queue, each holding it until the next has room, and reads run at most five
+// beats ahead of the output. Up to two models wait between front and back, and neighbour reads
+// take the store before beat reads.
 module ipred_cclm_job
   import ipred_pkg::*;
 #(
@@ -38,15 +38,16 @@ module ipred_cclm_job
   output logic                        cclm_pred_last
 );
 
-  localparam int IN_FLIGHT = 4;
+  localparam int IN_FLIGHT = 5;
 
   if (LANES != 8) begin : g_lanes_check
     $error("ipred_cclm_job is written for 8 lanes");
   end
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     BOUNDS,
+    SIZES,
     WAIT,
     PICK
   } state_t;
@@ -96,10 +97,14 @@ module ipred_cclm_job
     left_below <= cclm_job.left_below_available;
   end
 
-  // numSampT, numSampL and the four-sample case
+  // numSampT, numSampL and the four-sample case, registered in the bounds cycle
+  logic       next_four;
+  logic [6:0] next_top_count;
+  logic [6:0] next_left_count;
   logic       four;
   logic [6:0] top_count;
   logic [6:0] left_count;
+  logic       bounds_clk;
 
   always_comb begin
     logic [6:0] width;
@@ -110,24 +115,37 @@ module ipred_cclm_job
     height = 7'd1 << block.log2_height;
     right = top_right < height ? top_right : height;
     below = left_below < width ? left_below : width;
-    four = !(lm && top_available && left_available);
-    top_count = '0;
-    left_count = '0;
+    next_four = !(lm && top_available && left_available);
+    next_top_count = '0;
+    next_left_count = '0;
     if (top_available && lm)
-      top_count = width;
+      next_top_count = width;
     else if (top_available && lm_top)
-      top_count = width + right;
+      next_top_count = width + right;
     if (left_available && lm)
-      left_count = height;
+      next_left_count = height;
     else if (left_available && lm_left)
-      left_count = height + below;
+      next_left_count = height + below;
   end
 
-  // startPos, pickStep and cnt per side (0 top, 1 left), and the furthest pick
+  clock_gate u_bounds_gate (
+    .clk         (clk),
+    .enable      (state == BOUNDS),
+    .test_enable (test_enable),
+    .gated_clk   (bounds_clk)
+  );
+
+  always_ff @(posedge bounds_clk) begin
+    four <= next_four;
+    top_count <= next_top_count;
+    left_count <= next_left_count;
+  end
+
+  // startPos, pickStep and cnt per side (0 top, 1 left), and the three terms of the furthest pick
   logic [1:0][5:0] next_start;
   logic [1:0][5:0] next_step;
   logic [1:0][2:0] next_picks;
-  logic [1:0][5:0] furthest;
+  logic [1:0][5:0] next_twice;
   logic [1:0][5:0] start;
   logic [1:0][5:0] step;
   logic [1:0][2:0] picks;
@@ -145,44 +163,62 @@ module ipred_cclm_job
       next_start[side] = 6'(first);
       next_step[side] = 6'(stride);
       next_picks[side] = count == '0 ? 3'd0 : (four ? 3'd4 : 3'd2);
-      furthest[side] = 6'(first + (four ? 7'd3 * stride : stride));
+      next_twice[side] = four ? 6'(stride) << 1 : 6'd0;
     end
   end
 
-  // readiness: the frontier of a quad row counts its finished 2x2 quads from the left; the
-  // block's last quad, the furthest top pick's and the lowest left pick's must be finished
-  logic [2:0] total;
-  logic [3:0] bottom;
-  logic [3:0] above;
-  logic [3:0] down;
-  logic [4:0] bottom_quads;
-  logic [4:0] above_quads;
-  logic [4:0] down_quads;
-  logic       top_inside;
-  logic       left_inside;
-  logic       ready;
-  logic [1:0] pending;
-
-  logic       bounds_clk;
+  // Readiness: the frontier of a quad row counts its finished 2x2 quads from the left; the
+  // block's last quad, the furthest top pick's and the lowest left pick's must be finished. The
+  // sizes cycle works out the quad rows, one-hot, and the quads that must be finished in them.
+  // The furthest pick adds up in carry-save form with the block's position, 6 bits wide like the
+  // store's coordinates.
+  logic [2:0]  total;
+  logic [15:0] bottom_row;
+  logic [15:0] above_row;
+  logic [15:0] down_row;
+  logic [4:0]  bottom_quads;
+  logic [4:0]  above_quads;
+  logic [4:0]  down_quads;
+  logic        top_inside;
+  logic        left_inside;
+  logic        ready;
+  logic [1:0]  pending;
+  logic        sizes_clk;
 
   assign total = picks[0] + picks[1];
 
-  clock_gate u_bounds_gate (
+  function automatic logic [5:0] add_four(logic [5:0] first, logic [5:0] second, logic [5:0] third, logic [5:0] fourth);
+    logic [5:0] sum;
+    logic [5:0] carry;
+    logic [5:0] sum2;
+    logic [5:0] carry2;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    sum2 = sum ^ carry ^ fourth;
+    carry2 = ((sum & carry) | (sum & fourth) | (carry & fourth)) << 1;
+    return sum2 + carry2;
+  endfunction
+
+  clock_gate u_sizes_gate (
     .clk         (clk),
-    .enable      (state == BOUNDS),
+    .enable      (state == SIZES),
     .test_enable (test_enable),
-    .gated_clk   (bounds_clk)
+    .gated_clk   (sizes_clk)
   );
 
-  always_ff @(posedge bounds_clk) begin
+  always_ff @(posedge sizes_clk) begin
+    logic [5:0] top_reach;
+    logic [5:0] left_reach;
+    top_reach = add_four(6'(block.x) + 6'd2, next_start[0], next_step[0], next_twice[0]);
+    left_reach = add_four(6'(block.y), next_start[1], next_step[1], next_twice[1]);
     start <= next_start;
     step <= next_step;
     picks <= next_picks;
-    bottom <= 4'((6'(block.y) + (6'd1 << block.log2_height) - 6'd1) >> 1);
+    bottom_row <= 16'd1 << 4'((6'(block.y) + (6'd1 << block.log2_height) - 6'd1) >> 1);
     bottom_quads <= 5'((6'(block.x) + (6'd1 << block.log2_width)) >> 1);
-    above <= 4'((block.y - 5'd1) >> 1);
-    above_quads <= 5'((6'(block.x) + furthest[0]) >> 1) + 5'd1;
-    down <= 4'((6'(block.y) + furthest[1]) >> 1);
+    above_row <= 16'd1 << 4'((block.y - 5'd1) >> 1);
+    above_quads <= 5'(top_reach >> 1);
+    down_row <= 16'd1 << 4'(left_reach >> 1);
     down_quads <= 5'((block.x - 5'd1) >> 1) + 5'd1;
     top_inside <= next_picks[0] != '0 && block.y != '0;
     left_inside <= next_picks[1] != '0 && block.x != '0;
@@ -194,12 +230,9 @@ module ipred_cclm_job
     logic [4:0] down_count;
     {bottom_count, above_count, down_count} = '0;
     for (int index = 0; index < 16; index++) begin
-      if (bottom == 4'(index))
-        bottom_count = frontier[index];
-      if (above == 4'(index))
-        above_count = frontier[index];
-      if (down == 4'(index))
-        down_count = frontier[index];
+      bottom_count = bottom_count | ({5{bottom_row[index]}} & frontier[index]);
+      above_count = above_count | ({5{above_row[index]}} & frontier[index]);
+      down_count = down_count | ({5{down_row[index]}} & frontier[index]);
     end
     ready = region_ready && store_idle && pending != 2'd2 && bottom_count >= bottom_quads
             && (!top_inside || above_count >= above_quads) && (!left_inside || down_count >= down_quads);
@@ -278,6 +311,8 @@ module ipred_cclm_job
           if (cclm_job_valid)
             state <= BOUNDS;
         BOUNDS:
+          state <= SIZES;
+        SIZES:
           state <= WAIT;
         WAIT:
           if (ready)
@@ -314,7 +349,7 @@ module ipred_cclm_job
   logic [9:0]       landed_slot;
   logic [2:0]       model_count;
   logic             model_landed;
-  logic             model_start;
+  logic             model_reading;
 
   always_comb begin
     landed_slot = '0;
@@ -327,11 +362,11 @@ module ipred_cclm_job
     if (rst) begin
       pick_landing <= 1'b0;
       model_landed <= 1'b0;
-      model_start <= 1'b0;
+      model_reading <= 1'b0;
     end else begin
       pick_landing <= pick_read && read_grant;
       model_landed <= (pick_landing && pick_landing_last) || (state == WAIT && ready && total == '0);
-      model_start <= model_landed;
+      model_reading <= model_landed;
     end
     pick_landing_last <= pick_last;
     landing_pick <= pick[1:0];
@@ -388,29 +423,30 @@ module ipred_cclm_job
   // model
   logic               model_done;
   logic signed [4:0]  model_a;
-  logic signed [15:0] model_b;
   logic [3:0]         model_k;
+  logic [9:0]         model_base;
+  logic signed [15:0] model_product;
 
   ipred_cclm_param u_param (
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
-    .start       (model_start),
+    .start       (model_landed),
     .present     (model_count != '0),
     .luma        (luma_picked),
     .chroma      (chroma_picked),
     .done        (model_done),
-    .a           (model_a),
-    .b           (model_b),
-    .k           (model_k)
+    .a              (model_a),
+    .k              (model_k),
+    .base           (model_base),
+    .offset_product (model_product)
   );
 
-  // The model starts two cycles after the last pick lands, which keeps the unit's timing at the
-  // system level as it was with a nine-stage model. The model reads the picks in its first two
-  // cycles, and the next job's first pick cannot be granted before the second of them.
+  // The model starts the cycle after the last pick lands and reads the picks in its first two
+  // cycles. The next job's first pick cannot be granted before the second of them.
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (!((model_landed || model_start) && (pick_landing || (pick_read && read_grant))))
+      assert (!((model_landed || model_reading) && (pick_landing || (pick_read && read_grant))))
         else $error("ipred_cclm_job: picks overwritten while the model reads them");
   end
 
@@ -418,8 +454,9 @@ module ipred_cclm_job
   typedef struct packed {
     block_t             block;
     logic signed [4:0]  a;
-    logic signed [15:0] b;
     logic [3:0]         k;
+    logic [9:0]         base;
+    logic signed [15:0] product;
   } model_t;
 
   model_t [1:0]  models;
@@ -475,8 +512,9 @@ module ipred_cclm_job
 
     always_ff @(posedge line_clk) begin
       models[entry].a <= model_a;
-      models[entry].b <= model_b;
       models[entry].k <= model_k;
+      models[entry].base <= model_base;
+      models[entry].product <= model_product;
     end
   end
 
@@ -496,7 +534,11 @@ module ipred_cclm_job
   logic                  beat_granted;
   logic                  pop;
 
-  assign take = !predicting && model_ready[model_out];
+  // A model that the back waits for is taken as it is done, straight from the model pipeline.
+  logic model_bypass;
+
+  assign model_bypass = !model_ready[model_out] && model_done && model_fill == model_out;
+  assign take = !predicting && (model_ready[model_out] || model_bypass);
   assign narrow = current.block.log2_width == 3'd2;
   assign width = 6'd1 << current.block.log2_width;
   assign height = 6'd1 << current.block.log2_height;
@@ -556,8 +598,52 @@ module ipred_cclm_job
     .gated_clk   (current_clk)
   );
 
+  model_t current_model;
+
+  always_comb begin
+    current_model = models[model_out];
+    if (model_bypass) begin
+      current_model.a = model_a;
+      current_model.k = model_k;
+      current_model.base = model_base;
+      current_model.product = model_product;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge current_clk) begin
-    current <= models[model_out];
+    current <= current_model;
+  end
+
+  // The offset b is the base less the product shifted by k, worked out the cycle after the take
+  // with a copy of the shift of its own. The block's first beat is complete a cycle later at the
+  // earliest.
+  logic               offset_load;
+  logic               offset_clk;
+  logic [3:0]         offset_shift;
+  logic signed [15:0] offset;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      offset_load <= 1'b0;
+    else
+      offset_load <= take;
+  end
+
+  (* keep *)
+  always_ff @(posedge current_clk) begin
+    offset_shift <= current_model.k;
+  end
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (offset_load),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    offset <= $signed({6'd0, current.base}) - (current.product >>> offset_shift);
   end
 
   // beat words land one cycle after the grant; a beat is complete with its last word
@@ -588,7 +674,6 @@ module ipred_cclm_job
   logic [3:0][9:0] second_row;
   logic            low_clk;
   logic            high_clk;
-  logic            model_clk;
   logic            beat_complete;
 
   always_comb begin
@@ -622,7 +707,7 @@ module ipred_cclm_job
   always_ff @(posedge high_clk) begin
     beat[7:4] <= landing_narrow ? second_row : first_row;
     beat_last <= landing_final;
-    beat_b <= current.b;
+    beat_b <= offset;
     beat_k <= current.k;
   end
 
@@ -644,42 +729,40 @@ module ipred_cclm_job
     end
   end
 
-  // Lanes 0 to 3 and lanes 4 to 7 keep their own copies of the digits, because one register
-  // would drive all 120 product bits. The second copy loads through an enable rather than the
-  // gated clock, so that synthesis keeps the two apart.
-  logic [1:0][2:0] beat_negative;
-  logic [1:0][2:0] beat_one;
-  logic [1:0][2:0] beat_two;
+  // Every lane keeps its own copy of the digits, so that no register drives more than one
+  // lane's partial products.
+  logic [7:0][2:0] beat_negative;
+  logic [7:0][2:0] beat_one;
+  logic [7:0][2:0] beat_two;
 
-  always_ff @(posedge high_clk) begin
-    beat_negative[0] <= digit_negative;
-    beat_one[0] <= digit_one;
-    beat_two[0] <= digit_two;
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_complete) begin
-      beat_negative[1] <= digit_negative;
-      beat_one[1] <= digit_one;
-      beat_two[1] <= digit_two;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_digits
+    (* keep *)
+    always_ff @(posedge high_clk) begin
+      beat_negative[lane] <= digit_negative;
+      beat_one[lane] <= digit_one;
+      beat_two[lane] <= digit_two;
     end
   end
 
-  // moves between the beat register, the lane products and the output queue
+  // moves between the beat register, the lane products, the lane sums and the output queue
   logic        lane_valid;
   logic        lane_move;
+  logic        sum_valid;
+  logic        sum_move;
   logic        beat_move;
   logic [1:0]  queued;
   logic        head;
   logic        tail;
 
-  assign lane_move = lane_valid && !queued[tail];
+  assign sum_move = sum_valid && !queued[tail];
+  assign lane_move = lane_valid && (!sum_valid || sum_move);
   assign beat_move = beat_valid && (!lane_valid || lane_move);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       lane_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       if (beat_complete)
         beat_valid <= 1'b1;
@@ -689,14 +772,18 @@ module ipred_cclm_job
         lane_valid <= 1'b1;
       else if (lane_move)
         lane_valid <= 1'b0;
+      if (lane_move)
+        sum_valid <= 1'b1;
+      else if (sum_move)
+        sum_valid <= 1'b0;
     end
   end
 
-  // lanes: product, then shift, offset and clip into the output queue
+  // lane products
   logic                        lane_last;
-  logic signed [15:0]          lane_b;
-  logic [1:0][3:0]             lane_k;
   logic [7:0][14:0]            lane_product;
+  logic [1:0][15:0]            lane_b;
+  logic [7:0][3:0]             lane_k;
   logic                        lane_clk;
 
   clock_gate u_lane_gate (
@@ -708,39 +795,77 @@ module ipred_cclm_job
 
   always_ff @(posedge lane_clk) begin
     lane_last <= beat_last;
-    lane_b <= beat_b;
-    lane_k[0] <= beat_k;
     for (int lane = 0; lane < 8; lane++) begin
       logic [14:0] rows [3];
       logic [14:0] correction;
       correction = '0;
       for (int digit = 0; digit < 3; digit++) begin
         logic [14:0] magnitude;
-        magnitude = beat_one[lane / 4][digit] ? 15'(beat[lane])
-                    : (beat_two[lane / 4][digit] ? 15'(beat[lane]) << 1 : 15'd0);
-        rows[digit] = (beat_negative[lane / 4][digit] ? ~magnitude : magnitude) << (2 * digit);
-        correction[2 * digit] = beat_negative[lane / 4][digit];
+        magnitude = beat_one[lane][digit] ? 15'(beat[lane]) : (beat_two[lane][digit] ? 15'(beat[lane]) << 1 : 15'd0);
+        rows[digit] = (beat_negative[lane][digit] ? ~magnitude : magnitude) << (2 * digit);
+        correction[2 * digit] = beat_negative[lane][digit];
       end
       lane_product[lane] <= rows[0] + rows[1] + rows[2] + correction;
     end
   end
 
-  // Lanes 4 to 7 shift by their own copy of k, loaded through an enable rather than the gated
-  // clock, so that synthesis keeps it apart from the copy of lanes 0 to 3.
-  always_ff @(posedge clk) begin
-    if (beat_move)
-      lane_k[1] <= beat_k;
+  // The shift of every lane and the offset of every four lanes come from copies of their own.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      lane_k[lane] <= beat_k;
+    end
   end
 
+  for (genvar half = 0; half < 2; half++) begin : g_offset
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      lane_b[half] <= beat_b;
+    end
+  end
+
+  // Lane sums: the shifted product plus the offset, added in a low part of ten bits and a high
+  // part. The high part only decides the clip, for a carry out of the low part and without.
+  logic                   sum_last;
+  logic [7:0][9:0]        sum_low;
+  logic [7:0]             sum_carry;
+  logic [7:0][1:0]        sum_zero;
+  logic [7:0][1:0]        sum_full;
+  logic                   sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (lane_move),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_last <= lane_last;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic signed [14:0] shifted;
+      logic signed [6:0]  high;
+      shifted = signed'(lane_product[lane]) >>> lane_k[lane];
+      {sum_carry[lane], sum_low[lane]} <= 11'(shifted[9:0]) + 11'(lane_b[lane / 4][9:0]);
+      high = {{2{shifted[14]}}, shifted[14:10]} + {lane_b[lane / 4][15], lane_b[lane / 4][15:10]};
+      sum_zero[lane] <= {high < -7'sd1, high < 7'sd0};
+      sum_full[lane] <= {high >= 7'sd0, high > 7'sd0};
+    end
+  end
+
+  // output queue of clipped beats
   logic [1:0]             queued_last;
   logic [1:0][7:0][9:0]   queued_samples;
   logic [7:0][9:0]        clipped;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic signed [15:0] value;
-      value = 16'(signed'(lane_product[lane]) >>> lane_k[lane / 4]) + lane_b;
-      clipped[lane] = value < 0 ? 10'd0 : (value > 16'sd1023 ? 10'd1023 : 10'(value));
+      if (sum_zero[lane][sum_carry[lane]])
+        clipped[lane] = 10'd0;
+      else if (sum_full[lane][sum_carry[lane]])
+        clipped[lane] = 10'd1023;
+      else
+        clipped[lane] = sum_low[lane];
     end
   end
 
@@ -749,44 +874,74 @@ module ipred_cclm_job
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_move && tail == 1'(entry)),
+      .enable      (sum_move && tail == 1'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       queued_samples[entry] <= clipped;
-      queued_last[entry] <= lane_last;
+      queued_last[entry] <= sum_last;
     end
   end
 
+  // The output valid is a register of its own, and every lane selects its head entry with its
+  // own copy of the head pointer, so that the reconstruction's select logic sees neither the
+  // queue pointers nor the fanout of one head register.
+  logic       head_valid;
+  logic [7:0] lane_head;
+
   always_ff @(posedge clk) begin
+    logic [1:0] next_queued;
+    logic       next_head;
+    next_queued = queued;
+    next_head = head;
+    if (sum_move)
+      next_queued[tail] = 1'b1;
+    if (pop) begin
+      next_queued[head] = 1'b0;
+      next_head = !head;
+    end
     if (rst) begin
       queued <= '0;
       head <= 1'b0;
       tail <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      if (lane_move) begin
-        queued[tail] <= 1'b1;
+      queued <= next_queued;
+      head <= next_head;
+      head_valid <= next_queued[next_head];
+      if (sum_move)
         tail <= !tail;
-      end
-      if (pop) begin
-        queued[head] <= 1'b0;
-        head <= !head;
-      end
     end
   end
 
-  assign cclm_pred_valid = queued[head];
-  assign cclm_pred_samples = queued_samples[head];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_head
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        lane_head[lane] <= 1'b0;
+      else if (pop)
+        lane_head[lane] <= !lane_head[lane];
+    end
+
+    assign cclm_pred_samples[lane] = queued_samples[lane_head[lane]][lane];
+  end
+
+  assign cclm_pred_valid = head_valid;
   assign cclm_pred_last = queued_last[head];
-  assign pop = cclm_pred_valid && cclm_pred_ready;
+  assign pop = head_valid && cclm_pred_ready;
 
   // a word lands only when the beat register is free or moving on
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst) begin
       assert (!(beat_landing && !landing_half && beat_valid && !beat_move))
         else $error("ipred_cclm_job: beat overwritten");
+      assert (head_valid == queued[head])
+        else $error("ipred_cclm_job: output valid lost its entry");
+      assert (!(offset_load && beat_complete))
+        else $error("ipred_cclm_job: beat completed before its offset");
+    end
   end
 
 endmodule

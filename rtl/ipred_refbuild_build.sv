@@ -407,19 +407,31 @@ module ipred_refbuild_build
     left_bypass_write.valid = own_left && left_array_write.valid;
   end
 
-  // enable of each entry: the write covers blocks first/8 and first/8 + 1
-  function automatic logic [REF_LENGTH-1:0] entries_of(input write_t w);
+  // A write spread over the array: the block of eight entries holding its
+  // first entry, and its lanes from that block's start, over two blocks.
+  localparam int BLOCKS = (REF_LENGTH + 7) / 8;
+
+  typedef struct packed {
+    logic [BLOCKS-1:0] block;
+    logic [15:0]       span;
+  } spread_t;
+
+  function automatic spread_t spread(input logic valid, input logic [7:0] first, input logic [3:0] count);
+    spread_t result;
+    result.span = {16{valid}} & (16'((16'd1 << count) - 16'd1) << first[2:0]);
+    for (int block = 0; block < BLOCKS; block++) begin
+      result.block[block] = valid && first[7:3] == 5'(block);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [REF_LENGTH-1:0] entries_of(input spread_t w);
     logic [REF_LENGTH-1:0] enable;
-    logic [15:0]           span;
-    logic [31:0]           block;
-    span = 16'((16'd1 << w.count) - 16'd1) << w.first[2:0];
-    block = 32'd1 << w.first[7:3];
     for (int e = 0; e < REF_LENGTH; e++) begin
-      enable[e] = block[e / 8] && span[e % 8];
+      enable[e] = w.block[e / 8] && w.span[e % 8];
       if (e >= 8) begin
-        enable[e] = enable[e] || (block[e / 8 - 1] && span[8 + e % 8]);
+        enable[e] = enable[e] || (w.block[e / 8 - 1] && w.span[8 + e % 8]);
       end
-      enable[e] = w.valid && enable[e];
     end
     return enable;
   endfunction
@@ -446,19 +458,28 @@ module ipred_refbuild_build
     logic [3:0] count;
   } run_t;
 
-  run_t [1:0]                 array_run;
-  write_t [1:0]               run_port;
-  write_t                     top_land;
-  write_t                     left_land;
-  logic                       top_land_armed;
-  logic                       left_land_armed;
-  write_t                     top_chain_held;
-  write_t                     left_chain_held;
+  run_t [1:0]      array_run;
+  logic [1:0]      run_fire;
+  logic [1:0][9:0] run_value;
+  spread_t [1:0]   run_spread;
+  write_t          top_land;
+  write_t          left_land;
+  spread_t         top_land_spread;
+  spread_t         left_land_spread;
+  logic            top_land_armed;
+  logic            left_land_armed;
+  write_t          top_chain_held;
+  write_t          left_chain_held;
+  spread_t         top_held_spread;
+  spread_t         left_held_spread;
 
   // the chains write only while the build owns the array
   always_ff @(posedge clk) begin
     top_chain_held <= top_chain_write;
     left_chain_held <= left_chain_write;
+    top_held_spread <= spread(!rst && own && top_chain_write.valid, top_chain_write.first, top_chain_write.count);
+    left_held_spread <= spread(!rst && own && left_chain_write.valid, left_chain_write.first,
+                               left_chain_write.count);
     if (rst) begin
       top_chain_held.valid <= 1'b0;
       left_chain_held.valid <= 1'b0;
@@ -468,6 +489,10 @@ module ipred_refbuild_build
     end
   end
 
+  // The chain port takes the build's own chain while it owns the array, and
+  // otherwise the landing second beat while that is armed, or a run. The
+  // three come spread from registers, so that the late terms, the landing
+  // beat's valid and a run's fire, gate only the blocks.
   always_comb begin
     logic [REF_LENGTH-1:0] top_bypass_enable;
     logic [REF_LENGTH-1:0] left_bypass_enable;
@@ -477,24 +502,33 @@ module ipred_refbuild_build
     logic [7:0][9:0]       left_bypass_data;
     logic [7:0][9:0]       top_chain_data;
     logic [7:0][9:0]       left_chain_data;
-    write_t                top_port;
-    write_t                left_port;
-    top_bypass_enable = entries_of(top_array_write);
-    left_bypass_enable = entries_of(left_array_write);
-    // The port is picked by registers: while the second beat is armed to land
-    // the port waits for it and no run fires, so the beat's late valid only
-    // gates the decoded entries.
-    top_port = top_chain_held.valid ? top_chain_held : (top_land_armed ? top_land : run_port[0]);
-    left_port = left_chain_held.valid ? left_chain_held : (left_land_armed ? left_land : run_port[1]);
-    top_port.valid = top_chain_held.valid || (top_land_armed ? top_land.valid : run_port[0].valid);
-    left_port.valid = left_chain_held.valid || (left_land_armed ? left_land.valid : run_port[1].valid);
+    spread_t               top_port;
+    spread_t               left_port;
+    top_bypass_enable = entries_of(spread(top_array_write.valid, top_array_write.first, top_array_write.count));
+    left_bypass_enable = entries_of(spread(left_array_write.valid, left_array_write.first, left_array_write.count));
+    top_port.block = top_held_spread.block | (top_land_spread.block & {BLOCKS{early_land}})
+                     | (run_spread[0].block & {BLOCKS{run_fire[0]}});
+    top_port.span = top_held_spread.span | (top_land_spread.span & {16{early_armed}})
+                    | (run_spread[0].span & {16{run_fire[0]}});
+    left_port.block = left_held_spread.block | (left_land_spread.block & {BLOCKS{early_land}})
+                      | (run_spread[1].block & {BLOCKS{run_fire[1]}});
+    left_port.span = left_held_spread.span | (left_land_spread.span & {16{early_armed}})
+                     | (run_spread[1].span & {16{run_fire[1]}});
     top_chain_enable = entries_of(top_port);
     left_chain_enable = entries_of(left_port);
     top_bypass_data = top_array_write.samples;
     left_bypass_data = left_array_write.samples;
     // the landing beat and the runs come in lane order already
-    top_chain_data = top_chain_held.valid ? lane_data(top_chain_held) : top_port.samples;
-    left_chain_data = left_chain_held.valid ? lane_data(left_chain_held) : left_port.samples;
+    if (top_chain_held.valid) begin
+      top_chain_data = lane_data(top_chain_held);
+    end else begin
+      top_chain_data = top_land_armed ? top_land.samples : {8{run_value[0]}};
+    end
+    if (left_chain_held.valid) begin
+      left_chain_data = lane_data(left_chain_held);
+    end else begin
+      left_chain_data = left_land_armed ? left_land.samples : {8{run_value[1]}};
+    end
     // one source an entry, its three conditions decoded once for the ten bits
     for (int e = 0; e < REF_LENGTH; e++) begin
       logic top_chain_only;
@@ -761,55 +795,100 @@ module ipred_refbuild_build
     end
   end
 
-  // The array's runs are the build's in the cycle it is done and those of the
-  // job holding the array afterwards. A run is written through the chain
-  // port when that is free: once its source is known, or, for a held job's
-  // run, in the cycle its source is in the bypass write, so that both land
-  // together.
-  logic [1:0] run_fire;
-
-  // The build's runs are picked while it owns the array: before it is done
-  // none of them fires and the owner's runs are cleared, so this matches a
-  // pick by done and keeps done off the run's select.
+  // The array's runs are the build's while it owns the array and those of
+  // the job holding it afterwards, and only the holder's runs fire: the
+  // build's runs pass to the holder when the build is done and may fire from
+  // the next cycle. A run is written through the chain port when that is
+  // free: once its source is known, or in the cycle its source is in the
+  // bypass write, so that both land together.
   assign array_run[0] = own_top ? build_run[0] : owner_run[0];
   assign array_run[1] = own_left ? build_run[1] : owner_run[1];
-
-  always_comb begin
-    logic [1:0] port_free;
-    port_free = {!left_chain_held.valid && !left_land_armed, !top_chain_held.valid && !top_land_armed};
-    for (int line = 0; line < 2; line++) begin
-      logic [10:0] found;
-      logic        known_fire;
-      logic        source_fire;
-      // only a held job's run fires from the bypass, so the lookup follows the owner's run alone
-      found = source_hit(owner_run[line], top_array_write, left_array_write);
-      known_fire = array_run[line].valid && array_run[line].known && (!own || done);
-      source_fire = owner_run[line].valid && !owner_run[line].known && found[10] && !own;
-      run_fire[line] = port_free[line] && (known_fire || source_fire);
-      run_port[line] = '{valid: run_fire[line], first: array_run[line].first, count: array_run[line].count, stop: '0,
-                         samples: {8{array_run[line].known ? array_run[line].value : found[9:0]}}};
-    end
-  end
 
   assign runs_known = (!build_run[0].valid || build_run[0].known) && (!build_run[1].valid || build_run[1].known);
   assign runs_idle = !array_run[0].valid && !array_run[1].valid;
 
-  always_ff @(posedge clk) begin
+  // Whether the next bypass write holds a source entry, from the beat's
+  // place as the mapping has it, so that a run's fire is registered.
+  function automatic logic holds_source(input logic open, input logic signed [8:0] row,
+                                        input logic signed [8:0] column, input logic [7:0] top_end,
+                                        input logic [7:0] left_end, input writeback_t beat, input logic source_top,
+                                        input logic [7:0] entry);
+    logic [3:0]         columns;
+    logic [3:0]         rows;
+    logic signed [10:0] across;
+    logic signed [10:0] along;
+    columns = (beat.log2_width >= 3'd3) ? 4'd8 : 4'(4'd1 << beat.log2_width);
+    rows = (beat.log2_width >= 3'd3) ? 4'd1 : 4'(4'd8 >> beat.log2_width);
+    if (source_top) begin
+      across = 11'(row) - $signed({4'b0, beat.y});
+      along = 11'(column) + $signed({3'b0, entry}) - $signed({4'b0, beat.x});
+      return open && across >= 0 && across < $signed({7'b0, rows}) && along >= 0
+             && along < $signed({7'b0, columns}) && entry <= top_end;
+    end
+    across = 11'(column) - $signed({4'b0, beat.x});
+    along = 11'(row) + $signed({3'b0, entry}) - $signed({4'b0, beat.y});
+    return open && across >= 0 && across < $signed({7'b0, columns}) && along >= 0
+           && along < $signed({7'b0, rows}) && entry <= left_end;
+  endfunction
+
+  // the holder's runs, their fire and spread registered a cycle ahead
+  run_t [1:0] owner_next;
+  logic [1:0] fire_next;
+  logic [1:0] fire_held;
+
+  always_comb begin
     for (int line = 0; line < 2; line++) begin
       logic [10:0] found;
+      logic        source;
       found = source_hit(array_run[line], top_array_write, left_array_write);
+      owner_next[line] = owner_run[line];
       if (rst || (own && !done)) begin
-        owner_run[line].valid <= 1'b0;
+        owner_next[line].valid = 1'b0;
       end else if (done || owner_run[line].valid) begin
-        owner_run[line] <= array_run[line];
-        owner_run[line].valid <= array_run[line].valid && !run_fire[line];
+        owner_next[line] = array_run[line];
+        owner_next[line].valid = array_run[line].valid && !run_fire[line];
         if (!array_run[line].known && found[10]) begin
-          owner_run[line].known <= 1'b1;
-          owner_run[line].value <= found[9:0];
+          owner_next[line].known = 1'b1;
+          owner_next[line].value = found[9:0];
         end
       end
+      source = holds_source(writeback_valid && array_open && writeback.cidx == array_cidx, array_top_row,
+                            array_left_column, array_top_last, array_left_last, writeback,
+                            owner_next[line].source_top, owner_next[line].source_entry);
+      fire_next[line] = !rst && !own_next && owner_next[line].valid && (owner_next[line].known || source);
     end
   end
+
+  always_ff @(posedge clk) begin
+    owner_run <= owner_next;
+    fire_held <= fire_next;
+    for (int line = 0; line < 2; line++) begin
+      run_spread[line] <= spread(1'b1, owner_next[line].first, owner_next[line].count);
+    end
+  end
+
+  // a run waits while the second beat is armed to land on its line
+  assign run_fire[0] = fire_held[0] && !top_land_armed;
+  assign run_fire[1] = fire_held[1] && !left_land_armed;
+
+  logic [1:0] run_found;
+
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      logic [10:0] found;
+      found = source_hit(owner_run[line], top_array_write, left_array_write);
+      run_found[line] = found[10];
+      run_value[line] = owner_run[line].known ? owner_run[line].value : found[9:0];
+    end
+  end
+
+  // the registered fire is the fire of this cycle's registers
+  assert property (@(posedge clk) disable iff (rst)
+                   run_fire[0] == (!top_chain_held.valid && !top_land_armed && !own && owner_run[0].valid
+                                   && (owner_run[0].known || run_found[0])));
+  assert property (@(posedge clk) disable iff (rst)
+                   run_fire[1] == (!left_chain_held.valid && !left_land_armed && !own && owner_run[1].valid
+                                   && (owner_run[1].known || run_found[1])));
 
   // ---------------------------------------------------------------------------
   // early offer: when the held job waits only for a producer of two beats, the
@@ -900,10 +979,14 @@ module ipred_refbuild_build
       early_ready <= 1'b0;
       top_early.valid <= 1'b0;
       left_early.valid <= 1'b0;
+      top_land_spread <= '0;
+      left_land_spread <= '0;
     end else begin
       early_ready <= second_mapped_valid && array_open && built && &early_line_ok;
       top_early <= top_second;
       left_early <= left_second;
+      top_land_spread <= spread(top_second.valid, top_second.first, top_second.count);
+      left_land_spread <= spread(left_second.valid, left_second.first, left_second.count);
       top_early.samples <= lane_data(top_second);
       left_early.samples <= lane_data(left_second);
     end
@@ -1044,8 +1127,17 @@ module ipred_refbuild_build
 
   // The corner is read only while running, so its decodes are registered in
   // the setup cycle, away from the job's wide fanout.
+  logic       running_luma;
+  logic [2:0] corner_r;
+  logic [1:0] corner_row;
+  logic [9:0] corner_latch_value;
+
   always_ff @(posedge clk) begin
     if (setup) begin
+      running_luma <= luma;
+      corner_r <= r;
+      corner_row <= y[1:0] - 2'd1;
+      corner_latch_value <= corner_latch;
       corner_needed <= top_available[0] && !pending_at(left_column, top_row) && !corner_unused;
       corner_two <= corner_kind == CORNER_NOTCH_R || corner_kind == CORNER_NOTCH_L;
       corner_above <= corner_kind == CORNER_ABOVE;
@@ -1103,8 +1195,6 @@ module ipred_refbuild_build
     logic [15:0][9:0] rows;
     logic [10:0][9:0] slot;
     logic             use_slot;
-    logic [1:0]       corner_row;
-    corner_row = y[1:0] - 2'd1;
     corner_top = '0;
     corner_left = '0;
     rows = '0;
@@ -1119,7 +1209,7 @@ module ipred_refbuild_build
     end else begin
       rows = live_word[159:0];
     end
-    if (!luma) begin
+    if (!running_luma) begin
       if (use_slot) begin
         corner_top[0] = slot_word[49:40];
       end else if (corner_nv) begin
@@ -1128,7 +1218,7 @@ module ipred_refbuild_build
         corner_top[0] = live_word[39:30];
       end
     end else begin
-      case (r)
+      case (corner_r)
         3'd1: begin
           corner_top[1:0] = use_slot ? slot[2:1] : {rows[11], rows[10]};
           corner_left[1] = use_slot ? slot[3] : rows[14];
@@ -1152,7 +1242,7 @@ module ipred_refbuild_build
       end
     end
     if (corner_from_latch) begin
-      corner_top[0] = corner_latch;
+      corner_top[0] = corner_latch_value;
     end
   end
 
@@ -1279,6 +1369,8 @@ module ipred_refbuild_build
   assign early_backfill = backfill && !smooth;
   logic [13:0] top_line;
   logic        top_line_loaded;
+  logic [4:0]  top_word_start;
+  logic [4:0]  top_word_end;
 
   logic        top_issue_valid;
   logic [1:0]  top_issue_kind;
@@ -1418,6 +1510,8 @@ module ipred_refbuild_build
       top_backfilled <= 1'b0;
       top_line <= line_position;
       top_line_loaded <= 1'b0;
+      top_word_start <= word_start;
+      top_word_end <= (cidx == 2'd1) ? 5'd12 : 5'd24;
     end else if (top_issue_go) begin
       if (top_phase) begin
         if (!top_unit.before_lead) begin
@@ -1445,8 +1539,8 @@ module ipred_refbuild_build
         top_unit <= top_step;
       end
       if (!top_unit.zero && top_row < 0 && !top_phase) begin
-        if (top_line[4:0] + 5'd4 == ((luma || cidx == 2'd1) ? (luma ? 5'd24 : 5'd12) : 5'd24)) begin
-          top_line <= {top_line[13:5] + 9'd1, (cidx == 2'd2) ? 5'd12 : 5'd0};
+        if (top_line[4:0] + 5'd4 == top_word_end) begin
+          top_line <= {top_line[13:5] + 9'd1, top_word_start};
           top_line_loaded <= 1'b0;
         end else begin
           top_line[4:0] <= top_line[4:0] + 5'd4;
@@ -1459,31 +1553,40 @@ module ipred_refbuild_build
     end
   end
 
-  // samples of an arriving top unit
-  logic [7:0]      top_arrive_payload;
+  // Samples of an arriving top unit: a window of the line-buffer word, or a
+  // row of an NH word. The sources are picked by one-hot selects registered
+  // from the payload a cycle ahead, so that neither the payload nor the
+  // job's component reaches the data wires.
+  logic [7:0]      top_next_payload;
+  logic [23:0]     top_pick_line;
+  logic [1:0][2:0] top_pick_store;
   logic [3:0][9:0] top_arrive_data;
 
-  always_comb begin
-    logic [255:0]     word;
-    logic [23:0][9:0] window;
-    word = store_data[top_arrive_payload[2]];
-    window = line_data;
-    for (int level = 4; level >= 0; level--) begin
-      if (top_arrive_payload[level]) begin
-        window = window >> (10 << level);
-      end
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 24; position++) begin
+      top_pick_line[position] <= top_next_payload[7] && top_next_payload[4:0] == 5'(position);
     end
+    for (int bank = 0; bank < 2; bank++) begin
+      logic word;
+      word = !top_next_payload[7] && top_next_payload[2] == 1'(bank);
+      top_pick_store[bank][0] <= word && (!running_luma || top_next_payload[1:0] == 2'd0);
+      top_pick_store[bank][1] <= word && running_luma && top_next_payload[1:0] == 2'd2;
+      top_pick_store[bank][2] <= word && running_luma && top_next_payload[0];
+    end
+  end
+
+  always_comb begin
+    logic [23:0][9:0] line_samples;
+    line_samples = line_data;
     for (int t = 0; t < 4; t++) begin
-      if (top_arrive_payload[7]) begin
-        top_arrive_data[t] = window[t];
-      end else if (!luma) begin
-        top_arrive_data[t] = word[10 * t +: 10];
-      end else begin
-        case (top_arrive_payload[1:0])
-          2'd0: top_arrive_data[t] = word[10 * t +: 10];
-          2'd2: top_arrive_data[t] = word[50 + 10 * t +: 10];
-          default: top_arrive_data[t] = word[90 + 10 * t +: 10];
-        endcase
+      top_arrive_data[t] = '0;
+      for (int position = 0; position + t < 24; position++) begin
+        top_arrive_data[t] |= {10{top_pick_line[position]}} & line_samples[position + t];
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        top_arrive_data[t] |= {10{top_pick_store[bank][0]}} & store_data[bank][10 * t +: 10];
+        top_arrive_data[t] |= {10{top_pick_store[bank][1]}} & store_data[bank][50 + 10 * t +: 10];
+        top_arrive_data[t] |= {10{top_pick_store[bank][2]}} & store_data[bank][90 + 10 * t +: 10];
       end
     end
   end
@@ -1520,7 +1623,7 @@ module ipred_refbuild_build
     .issue_payload   (top_issue_payload),
     .issue_grant     (top_issue_grant),
     .issue_go        (top_issue_go),
-    .arrive_payload  (top_arrive_payload),
+    .next_payload    (top_next_payload),
     .arrive_data     (top_arrive_data),
     .corner_ready    (corner_finished),
     .corner_data     (corner_top),
@@ -1673,19 +1776,43 @@ module ipred_refbuild_build
     end
   end
 
-  // samples of an arriving left unit: one column of the NV word
-  logic [7:0]      left_arrive_payload;
+  // Samples of an arriving left unit: one column of an NV word, from the
+  // unit's first row on. Picked like the top samples, by the word and column
+  // and then by the first row.
+  logic [7:0]      left_next_payload;
+  logic [1:0][4:0] left_pick_column;
+  logic [3:0]      left_pick_row;
   logic [3:0][9:0] left_arrive_data;
 
-  always_comb begin
-    logic [255:0]    word;
-    logic [3:0][9:0] samples;
-    word = store_data[left_arrive_payload[4]];
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int column = 0; column < 4; column++) begin
+        left_pick_column[bank][column] <= running_luma && left_next_payload[4] == 1'(bank)
+                                          && left_next_payload[3:2] == 2'(column);
+      end
+      left_pick_column[bank][4] <= !running_luma && left_next_payload[4] == 1'(bank);
+    end
     for (int row = 0; row < 4; row++) begin
-      samples[row] = luma ? word[10 * (4 * row + int'(left_arrive_payload[3:2])) +: 10] : word[10 * row +: 10];
+      left_pick_row[row] <= left_next_payload[1:0] == 2'(row);
+    end
+  end
+
+  always_comb begin
+    logic [3:0][9:0] samples;
+    for (int row = 0; row < 4; row++) begin
+      samples[row] = '0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int column = 0; column < 4; column++) begin
+          samples[row] |= {10{left_pick_column[bank][column]}} & store_data[bank][10 * (4 * row + column) +: 10];
+        end
+        samples[row] |= {10{left_pick_column[bank][4]}} & store_data[bank][10 * row +: 10];
+      end
     end
     for (int t = 0; t < 4; t++) begin
-      left_arrive_data[t] = samples[2'(left_arrive_payload[1:0] + 2'(t))];
+      left_arrive_data[t] = '0;
+      for (int row = 0; row < 4; row++) begin
+        left_arrive_data[t] |= {10{left_pick_row[row]}} & samples[2'(row + t)];
+      end
     end
   end
 
@@ -1722,7 +1849,7 @@ module ipred_refbuild_build
     .issue_payload   (left_issue_payload),
     .issue_grant     (left_issue_grant),
     .issue_go        (left_issue_go),
-    .arrive_payload  (left_arrive_payload),
+    .next_payload    (left_next_payload),
     .arrive_data     (left_arrive_data),
     .corner_ready    (corner_finished),
     .corner_data     ({10'd0, corner_left[3:1]}),

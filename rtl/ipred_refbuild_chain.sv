@@ -27,8 +27,8 @@ module ipred_refbuild_chain (
   input  logic            issue_grant,
   output logic            issue_go,
 
-  // read data, three cycles after the issue
-  output logic [7:0]      arrive_payload,
+  // read data, three cycles after the issue, and the payload of the read due in the next cycle
+  output logic [7:0]      next_payload,
   input  logic [3:0][9:0] arrive_data,
 
   // corner samples of unit 0
@@ -119,11 +119,10 @@ module ipred_refbuild_chain (
 
   assign issue_go = run && issue_valid && count != 3'd4 && (!issue_read || issue_grant);
 
-  // The payload of an arriving read is taken from its entry a cycle ahead: the
-  // entry stays in the queue until its data has arrived.
-  always_ff @(posedge clk) begin
-    arrive_payload <= queue[arrival_slot[1]].payload;
-  end
+  // The payload of an arriving read is shown a cycle ahead, so that the
+  // builder registers its sample selects: the entry stays in the queue until
+  // its data has arrived.
+  assign next_payload = queue[arrival_slot[1]].payload;
 
   // running fill value: the last sample before the unit
   logic       running_valid;
@@ -263,26 +262,30 @@ module ipred_refbuild_chain (
   // the held unit is flushed at the end of the line, with its last sample unfiltered
   assign flush = smooth && held_valid && count == 3'd0 && !issue_valid && in_flight == 3'd0;
 
-  // filtered samples of the held unit
-  logic [3:0][9:0] held_filtered;
+  // A smoothed unit is filtered and written in the cycle after it leaves the
+  // held place, from registers of its own, so that the next unit's first
+  // sample, which may arrive from the stores in that cycle, goes only into a
+  // register.
+  logic            filter_valid;
+  logic [7:0]      filter_first;
+  logic [2:0]      filter_count;
+  logic [3:0][9:0] filter_values;
+  logic [9:0]      filter_before;
+  logic [9:0]      filter_after;
+  logic [3:0][9:0] filtered;
+  logic            filter_load;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       logic [11:0] total;
       logic [9:0]  previous;
       logic [9:0]  following;
-      previous = (t == 0) ? held_before : held_values[t - 1];
-      if (3'(t) + 3'd1 < held_count) begin
-        following = held_values[t + 1];
-      end else if (flush) begin
-        following = held_values[t];
-      end else begin
-        following = unit_values[0];
-      end
-      total = {2'd0, previous} + {1'b0, held_values[t], 1'b0} + {2'd0, following} + 12'd2;
-      held_filtered[t] = total[11:2];
-      if (held_first + 8'(t) == last_entry) begin
-        held_filtered[t] = held_values[t];
+      previous = (t == 0) ? filter_before : filter_values[t - 1];
+      following = (3'(t) + 3'd1 < filter_count) ? filter_values[t + 1] : filter_after;
+      total = {2'd0, previous} + {1'b0, filter_values[t], 1'b0} + {2'd0, following} + 12'd2;
+      filtered[t] = total[11:2];
+      if (filter_first + 8'(t) == last_entry) begin
+        filtered[t] = filter_values[t];
       end
     end
   end
@@ -308,23 +311,24 @@ module ipred_refbuild_chain (
     write_count = {1'b0, unit.count};
     write_samples = unit_values;
     take = 1'b0;
-    if (run && flush) begin
+    filter_load = 1'b0;
+    if (run && filter_valid) begin
       write_valid = 1'b1;
-      write_first = held_first;
-      write_count = {1'b0, held_count};
-      write_samples = held_filtered;
+      write_first = filter_first;
+      write_count = {1'b0, filter_count};
+      write_samples = filtered;
+    end
+    if (run && flush) begin
+      filter_load = write_go;
     end else if (run && unit_ready) begin
       if (unit_smoothed) begin
         if (held_valid) begin
-          write_valid = 1'b1;
-          write_first = held_first;
-          write_count = {1'b0, held_count};
-          write_samples = held_filtered;
+          filter_load = write_go;
           take = write_go;
         end else begin
           take = before_valid || before_self;
         end
-      end else begin
+      end else if (!filter_valid) begin
         write_valid = 1'b1;
         take = write_go;
       end
@@ -334,10 +338,21 @@ module ipred_refbuild_chain (
     end
   end
 
+  // the held unit moves to the filter registers, with the sample after it
+  always_ff @(posedge clk) begin
+    if (filter_load) begin
+      filter_first <= held_first;
+      filter_count <= held_count;
+      filter_values <= held_values;
+      filter_before <= held_before;
+      filter_after <= flush ? held_values[held_count - 3'd1] : unit_values[0];
+    end
+  end
+
   assign processed = run && unit_ready;
   assign processed_first = unit.first;
   assign processed_value = unit_values[0];
-  assign idle = count == 3'd0 && in_flight == 3'd0 && !held_valid;
+  assign idle = count == 3'd0 && in_flight == 3'd0 && !held_valid && !filter_valid;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -347,6 +362,7 @@ module ipred_refbuild_chain (
       in_flight <= '0;
       arrival_valid <= '0;
       held_valid <= 1'b0;
+      filter_valid <= 1'b0;
       running_valid <= 1'b0;
       running_deferred <= 1'b0;
       carry_valid <= 1'b0;
@@ -417,6 +433,7 @@ module ipred_refbuild_chain (
       if (flush && write_go) begin
         held_valid <= 1'b0;
       end
+      filter_valid <= filter_load;
       count <= next_count;
     end
   end

@@ -100,7 +100,11 @@ module ipred_refbuild_copy (
     end
   end
 
-  assign last_word = group_end == plane_groups;
+  // Whether the word is the plane's last, registered once its groups are
+  // known: the word's read returns three cycles after its grant.
+  always_ff @(posedge clk) begin
+    last_word <= group_end == plane_groups;
+  end
 
   // unit reads, one per cycle; chroma groups read Cb then Cr
   logic [6:0] read_index;
@@ -148,7 +152,10 @@ module ipred_refbuild_copy (
   logic [255:0]         unit_word;
 
   assign line_slots = line_data;
-  assign end_slot = slot_first + 3'(group_end - word_first) - 3'd1;
+  always_ff @(posedge clk) begin
+    end_slot <= slot_first + 3'(group_end - word_first) - 3'd1;
+  end
+
   assign end_samples = line_slots[end_slot];
   assign end_cr_samples = line_slots[end_slot + 3'd3];
   assign unit_word = store_data[flight_bank[2]];

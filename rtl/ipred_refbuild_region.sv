@@ -49,6 +49,32 @@ module ipred_refbuild_region
   output logic [9:0]          average
 );
 
+  // The region and the picture are kept from the start, so that the walk
+  // reads them from registers of its own.
+  logic [1:0]  region_held;
+  logic        ctu_128;
+  logic        ctu_32;
+  logic [12:0] origin_x_held;
+  logic [12:0] origin_y_held;
+  logic [12:0] width_held;
+  logic [12:0] height_held;
+  logic        left_held;
+  logic        top_held;
+
+  always_ff @(posedge clk) begin
+    if (start && !busy) begin
+      region_held <= region;
+      ctu_128 <= ctu_is_128;
+      ctu_32 <= ctu_is_32;
+      origin_x_held <= origin_x;
+      origin_y_held <= origin_y;
+      width_held <= picture_width;
+      height_held <= picture_height;
+      left_held <= average_left;
+      top_held <= average_top;
+    end
+  end
+
   // region geometry in the CTU
   logic [6:0] region_x;
   logic [6:0] region_y;
@@ -56,11 +82,11 @@ module ipred_refbuild_region
   logic [4:0] group_count;
   logic [3:0] average_groups;
 
-  assign region_x = {region[0], 6'd0};
-  assign region_y = {region[1], 6'd0};
-  assign ctu_size = ctu_is_128 ? 8'd128 : (ctu_is_32 ? 8'd32 : 8'd64);
-  assign group_count = ctu_is_32 ? 5'd8 : 5'd16;
-  assign average_groups = ctu_is_32 ? 4'd4 : 4'd8;
+  assign region_x = {region_held[0], 6'd0};
+  assign region_y = {region_held[1], 6'd0};
+  assign ctu_size = ctu_128 ? 8'd128 : (ctu_32 ? 8'd32 : 8'd64);
+  assign group_count = ctu_32 ? 5'd8 : 5'd16;
+  assign average_groups = ctu_32 ? 4'd4 : 4'd8;
 
   // walk: per group, issue the reads (two NH or one line-buffer word, two NV), then send five beats
   typedef enum logic [2:0] {
@@ -77,30 +103,49 @@ module ipred_refbuild_region
   logic [3:0] read_issued;
   logic [2:0] read_wait;
 
-  // group columns and rows
+  // The group's place is registered from the group of the next cycle. The
+  // walk spends one cycle on the corner beat after the start, and the group
+  // moves on with the last beat of a group, both a cycle ahead of the group's
+  // reads.
+  logic [4:0]  group_next;
   logic [7:0]  above_column;
   logic [7:0]  left_row;
   logic        above_inside;
   logic        left_inside;
-  logic [12:0] line_column;
   logic [7:0]  line_third;
-  logic [12:0] line_base;
   logic [4:0]  line_offset;
   logic        from_line;
 
-  assign above_column = {1'b0, region_x} + {group, 3'b000};
-  assign left_row = {1'b0, region_y} + {group, 3'b000};
   assign from_line = region_y == 7'd0;
-  assign above_inside = origin_x + 13'(above_column) < picture_width && (from_line || above_column < ctu_size);
-  assign left_inside = left_row < ctu_size && origin_y + 13'(left_row) < picture_height;
-  assign line_column = origin_x + 13'(above_column);
 
   always_comb begin
+    group_next = group;
+    if (state == STATE_IDLE) begin
+      group_next = '0;
+    end else if (state == STATE_SEND && read_wait == 3'd0 && beat == 3'd4 && group + 5'd1 != group_count) begin
+      group_next = group + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0]  column;
+    logic [7:0]  row;
+    logic [12:0] line_column;
     logic [20:0] product;
+    logic [7:0]  third;
+    logic [12:0] base;
+    column = {1'b0, region_x} + {group_next, 3'b000};
+    row = {1'b0, region_y} + {group_next, 3'b000};
+    line_column = origin_x_held + 13'(column);
     product = 21'(line_column >> 3) * 21'd683;
-    line_third = product[18:11];
-    line_base = 13'({line_third, 3'b000}) * 13'd3;
-    line_offset = 5'(line_column - line_base);
+    third = product[18:11];
+    base = 13'({third, 3'b000}) * 13'd3;
+    above_column <= column;
+    left_row <= row;
+    above_inside <= line_column < width_held && (from_line || column < ctu_size);
+    left_inside <= row < ctu_size && origin_y_held + 13'(row) < height_held;
+    line_third <= third;
+    line_offset <= 5'(line_column - base);
   end
 
   // reads of the group: 0 and 1 NH (or 0 the line buffer), 2 and 3 NV
@@ -339,7 +384,7 @@ module ipred_refbuild_region
   // latch, the others from beats of earlier regions, before the stores lose them
   // (region 1's and region 2's from region 0, region 3's from region 2).
   always_ff @(posedge clk) begin
-    if (state == STATE_SEND && read_wait == 3'd0 && group == 5'd7 && !region[0]) begin
+    if (state == STATE_SEND && read_wait == 3'd0 && group == 5'd7 && !region_held[0]) begin
       case (beat)
         3'd0: begin
           corner_right[0] <= beat_samples[7];
@@ -347,13 +392,13 @@ module ipred_refbuild_region
         end
         3'd1: corner_right[2] <= beat_samples[7];
         3'd2: begin
-          if (!region[1]) begin
+          if (!region_held[1]) begin
             corner_below[0] <= beat_samples[7];
             corner_below[2] <= beat_samples[6];
           end
         end
         3'd3: begin
-          if (!region[1]) begin
+          if (!region_held[1]) begin
             corner_below[1] <= beat_samples[7];
           end
         end
@@ -364,7 +409,7 @@ module ipred_refbuild_region
 
   always_comb begin
     corner_samples = '0;
-    case (region)
+    case (region_held)
       2'd0: begin
         corner_samples[0] = corner_above[0];
         corner_samples[1] = corner_above[1];
@@ -389,48 +434,71 @@ module ipred_refbuild_region
   logic [9:0]  last_left;
   logic [7:0]  count;
 
+  // A beat is summed from the beat register in the cycle after it is sent,
+  // and the total is added to the sum a cycle later.
+  logic        sum_top;
+  logic        sum_left;
+  logic        sum_inside;
+  logic [12:0] addend;
+  logic        add_pending;
+
   always_ff @(posedge clk) begin
+    sum_top <= 1'b0;
+    sum_left <= 1'b0;
+    add_pending <= 1'b0;
     if (start && state == STATE_IDLE) begin
       sum <= '0;
       average_valid <= 1'b0;
-    end else if (state == STATE_SEND && read_wait == 3'd0 && group < 5'(average_groups)) begin
-      logic [12:0] group_total;
-      group_total = '0;
-      for (int k = 0; k < 8; k++) begin
-        group_total = group_total + 13'(beat_samples[k]);
-      end
-      if (beat == 3'd0 && average_top) begin
-        if (above_inside) begin
-          sum <= sum + 18'(group_total);
-          last_above <= beat_samples[7];
-        end else begin
-          sum <= sum + 18'({last_above, 3'b000});
+    end else begin
+      if (state == STATE_SEND && read_wait == 3'd0 && group < 5'(average_groups)) begin
+        if (beat == 3'd0 && top_held) begin
+          sum_top <= 1'b1;
+          sum_inside <= above_inside;
+        end
+        if (beat == 3'd2 && left_held) begin
+          sum_left <= 1'b1;
+          sum_inside <= left_inside;
         end
       end
-      if (beat == 3'd2 && average_left) begin
-        if (left_inside) begin
-          sum <= sum + 18'(group_total);
-          last_left <= beat_samples[7];
+      if (sum_top || sum_left) begin
+        logic [12:0] group_total;
+        group_total = '0;
+        for (int k = 0; k < 8; k++) begin
+          group_total = group_total + 13'(region_luma.samples[k]);
+        end
+        add_pending <= 1'b1;
+        if (sum_inside) begin
+          addend <= group_total;
         end else begin
-          sum <= sum + 18'({last_left, 3'b000});
+          addend <= {sum_top ? last_above : last_left, 3'b000};
+        end
+        if (sum_inside && sum_top) begin
+          last_above <= region_luma.samples[7];
+        end
+        if (sum_inside && sum_left) begin
+          last_left <= region_luma.samples[7];
         end
       end
-    end else if (state == STATE_END) begin
-      average_valid <= 1'b1;
+      if (add_pending) begin
+        sum <= sum + 18'(addend);
+      end
+      if (state == STATE_END) begin
+        average_valid <= 1'b1;
+      end
     end
   end
 
-  assign count = (ctu_is_32 ? 8'd32 : 8'd64) << (average_left && average_top);
+  assign count = (ctu_32 ? 8'd32 : 8'd64) << (left_held && top_held);
 
   always_comb begin
     logic [17:0] total;
     total = sum + 18'(count >> 1);
-    if (!average_left && !average_top) begin
+    if (!left_held && !top_held) begin
       average = 10'd512;
-    end else if (ctu_is_32) begin
-      average = (average_left && average_top) ? 10'(total >> 6) : 10'(total >> 5);
+    end else if (ctu_32) begin
+      average = (left_held && top_held) ? 10'(total >> 6) : 10'(total >> 5);
     end else begin
-      average = (average_left && average_top) ? 10'(total >> 7) : 10'(total >> 6);
+      average = (left_held && top_held) ? 10'(total >> 7) : 10'(total >> 6);
     end
   end
 

@@ -285,3 +285,15 @@ Copies of a register that exist only to split its fanout must differ in their in
 ``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The two
 reset synchronizers of the core are identical in this way and are merged, so the four-state case
 breaks both.
+
+The build array registers the fire of a deferred run a cycle ahead. Whether the next bypass write
+holds the run's source is worked out from the beat's place (``holds_source`` in
+``ipred_refbuild_build``) beside the mapping that writes the beat, so a change to that mapping must
+be made in both. An assertion compares the registered fire with the fire of the cycle's own
+registers in every run, but it sees a difference only on beats that carry a run's source.
+
+Some registers of the reference builder only restate others. An assertion checks three of them:
+the head entry of each chain, the fire of each line's run, and ``lines_from_job``, a copy of
+``array_build`` that picks the lines the array maps the write-back with. The copies of ``setup``,
+``running`` and ``own`` in ``ipred_refbuild_build``, which split their fanout, have none. No
+mutant run was made on any of them.

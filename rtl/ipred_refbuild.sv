@@ -604,6 +604,8 @@ module ipred_refbuild
   logic [3:0][6:0] pending_top;
   logic [3:0][7:0] pending_right;
   logic [3:0][7:0] pending_bottom;
+  logic [3:0][7:0] pending_top_end;
+  logic [3:0][7:0] pending_left_end;
   logic [3:0][2:0] pending_flight;
   logic [FLIGHT-1:0] pending_mask;
   logic       job_blocked;
@@ -625,6 +627,28 @@ module ipred_refbuild
   assign candidate_lines = '{top_row: job_top_row, left_column: job_left_column,
                              top_last: candidate.ref_width + 8'(job_r), left_last: candidate.ref_height + 8'(job_r)};
 
+  // A producer's last sample on each line of the candidate, as the entry the
+  // build watches. It is worked out per slot ahead of the pick, from
+  // registers of its own loaded with the candidate, so that it adds no load
+  // to the candidate's fields that the pick reads.
+  logic [7:0]             end_right;
+  logic [7:0]             end_bottom;
+  logic [7:0]             end_column;
+  logic [7:0]             end_row;
+  logic [FLIGHT-1:0][7:0] flight_top_end;
+  logic [FLIGHT-1:0][7:0] flight_left_end;
+
+  always_comb begin
+    for (int s = 0; s < FLIGHT; s++) begin
+      logic [7:0] right;
+      logic [7:0] bottom;
+      right = (end_right < flight_right[s]) ? end_right : flight_right[s];
+      bottom = (end_bottom < flight_bottom[s]) ? end_bottom : flight_bottom[s];
+      flight_top_end[s] = right - end_column;
+      flight_left_end[s] = bottom - end_row;
+    end
+  end
+
   always_comb begin
     logic [2:0] count;
     job_blocked = 1'b0;
@@ -633,6 +657,8 @@ module ipred_refbuild
     pending_top = '0;
     pending_right = '0;
     pending_bottom = '0;
+    pending_top_end = '0;
+    pending_left_end = '0;
     pending_flight = '0;
     pending_mask = '0;
     count = '0;
@@ -663,6 +689,8 @@ module ipred_refbuild
           pending_top[2'(count)] = flight_top[s];
           pending_right[2'(count)] = flight_right[s];
           pending_bottom[2'(count)] = flight_bottom[s];
+          pending_top_end[2'(count)] = flight_top_end[s];
+          pending_left_end[2'(count)] = flight_left_end[s];
           pending_flight[2'(count)] = 3'(s);
           pending_mask[s] = 1'b1;
           count = count + 3'd1;
@@ -683,6 +711,8 @@ module ipred_refbuild
   logic [3:0][6:0]   latched_top;
   logic [3:0][7:0]   latched_right;
   logic [3:0][7:0]   latched_bottom;
+  logic [3:0][7:0]   latched_top_end;
+  logic [3:0][7:0]   latched_left_end;
   logic              again;
 
   assign again = engine == ENGINE_WAIT && (needed_live & lost) == '0;
@@ -728,6 +758,8 @@ module ipred_refbuild
     latched_top <= pending_top;
     latched_right <= pending_right;
     latched_bottom <= pending_bottom;
+    latched_top_end <= pending_top_end;
+    latched_left_end <= pending_left_end;
   end
 
   // engine and array
@@ -749,7 +781,6 @@ module ipred_refbuild
   lines_t            held_lines;
   logic [FLIGHT-1:0] held_waiting;
   command_t          holder;
-  lines_t            holder_lines;
   logic [FLIGHT-1:0] holder_waiting;
 
   // The engine's job takes the array when the array is free or its holder
@@ -761,7 +792,6 @@ module ipred_refbuild
   // The array's job is the engine's while it builds there, and its copy after
   // that; the copy is taken when the build is done.
   assign holder = array_build ? job : held_job;
-  assign holder_lines = array_build ? job_lines : held_lines;
   assign holder_waiting = array_build ? waiting : held_waiting;
 
   // the engine's job writes into the array from here on: on a gain, or on a
@@ -847,6 +877,10 @@ module ipred_refbuild
     candidate <= head;
     candidate_flight <= flight_tail;
     candidate_column <= ((head.cidx == 2'd0) ? origin_x : origin_x >> 1) + {6'd0, head.x};
+    end_right <= {1'b0, head.x} + head.ref_width;
+    end_bottom <= {1'b0, head.y} + head.ref_height;
+    end_column <= {1'b0, head.x} - ((head.reference_line == 2'd2) ? 8'd3 : {6'd0, head.reference_line});
+    end_row <= {1'b0, head.y} - ((head.reference_line == 2'd2) ? 8'd3 : {6'd0, head.reference_line});
   end
 
   // the lead: the first available unit of the top line, and its first entry
@@ -890,6 +924,27 @@ module ipred_refbuild
     held_job <= job;
     held_lines <= job_lines;
   end
+
+  // The component and lines that the build array maps the write-back with
+  // are the holder's, picked by a copy of array_build of their own, as
+  // array_build drives the whole job's select. The copy loads only when it
+  // changes, so that synthesis does not merge the two.
+  logic       lines_from_job;
+  logic [1:0] array_cidx;
+  lines_t     array_lines;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lines_from_job <= 1'b0;
+    end else if (lines_from_job != (array_state_next == ARRAY_BUILD)) begin
+      lines_from_job <= array_state_next == ARRAY_BUILD;
+    end
+  end
+
+  assign array_cidx = lines_from_job ? job.cidx : held_job.cidx;
+  assign array_lines = lines_from_job ? job_lines : held_lines;
+
+  assert property (@(posedge clk) lines_from_job == array_build);
 
   // producers the held job still waits for
   always_ff @(posedge clk) begin
@@ -1450,16 +1505,18 @@ module ipred_refbuild
     .pending_top     (latched_top),
     .pending_right   (latched_right),
     .pending_bottom  (latched_bottom),
+    .pending_top_end (latched_top_end),
+    .pending_left_end (latched_left_end),
     .done            (build_done),
     .abort           (restart),
     .own_next        (array_state_next == ARRAY_BUILD),
     .finish          (build_finish),
     .array_open      (array_state != ARRAY_FREE && !gain),
-    .array_cidx      (holder.cidx),
-    .array_top_row   (holder_lines.top_row),
-    .array_left_column (holder_lines.left_column),
-    .array_top_last  (holder_lines.top_last),
-    .array_left_last (holder_lines.left_last),
+    .array_cidx      (array_cidx),
+    .array_top_row   (array_lines.top_row),
+    .array_left_column (array_lines.left_column),
+    .array_top_last  (array_lines.top_last),
+    .array_left_last (array_lines.left_last),
     .runs_known      (runs_known),
     .runs_idle       (runs_idle),
     .second_valid    (second_valid),

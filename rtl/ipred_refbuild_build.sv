@@ -43,6 +43,8 @@ module ipred_refbuild_build
   input  logic [3:0][6:0]            pending_top,
   input  logic [3:0][7:0]            pending_right,
   input  logic [3:0][7:0]            pending_bottom,
+  input  logic [3:0][7:0]            pending_top_end,
+  input  logic [3:0][7:0]            pending_left_end,
   output logic                       done,
   input  logic                       abort,
 
@@ -139,6 +141,14 @@ module ipred_refbuild_build
   state_t state;
   logic   setup;
   logic   running;
+  logic   setup_top_watch;
+  logic   setup_left_watch;
+  logic   setup_fill;
+  logic   setup_corner;
+  logic   setup_top;
+  logic   setup_left;
+  logic   running_top;
+  logic   running_left;
   logic   luma;
   logic [2:0] r;
 
@@ -203,32 +213,71 @@ module ipred_refbuild_build
     end
   end
 
-  // setup and running are flags of their own, as they enable most of the build
+  // Setup and running are flags of their own, as they enable most of the
+  // build, with a copy for each large group of their loads: each line's
+  // watches, the fill values, the corner and each chain. The copies load only
+  // when they change, so that synthesis does not merge them.
   always_ff @(posedge clk) begin
+    logic setup_next;
+    logic running_next;
+    setup_next = state_next == STATE_SETUP;
+    running_next = state_next == STATE_RUN;
     state <= state_next;
-    setup <= state_next == STATE_SETUP;
-    running <= state_next == STATE_RUN;
+    setup <= setup_next;
+    running <= running_next;
+    if (setup_top_watch != setup_next) begin
+      setup_top_watch <= setup_next;
+    end
+    if (setup_left_watch != setup_next) begin
+      setup_left_watch <= setup_next;
+    end
+    if (setup_fill != setup_next) begin
+      setup_fill <= setup_next;
+    end
+    if (setup_corner != setup_next) begin
+      setup_corner <= setup_next;
+    end
+    if (setup_top != setup_next) begin
+      setup_top <= setup_next;
+    end
+    if (setup_left != setup_next) begin
+      setup_left <= setup_next;
+    end
+    if (running_top != running_next) begin
+      running_top <= running_next;
+    end
+    if (running_left != running_next) begin
+      running_left <= running_next;
+    end
   end
 
-  // Ownership is registered here, in three copies for the three groups of its
-  // loads. The line copies load only when they change, so that synthesis does
-  // not merge them.
+  // Ownership is registered here, in four copies for the groups of its
+  // loads: the chains' writes, each line's bypass, and the runs' select. The
+  // copies load only when they change, so that synthesis merges them neither
+  // with each other nor with the builder's array_build.
   logic own;
   logic own_top;
   logic own_left;
+  logic own_runs;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       own <= 1'b0;
       own_top <= 1'b0;
       own_left <= 1'b0;
+      own_runs <= 1'b0;
     end else begin
-      own <= own_next;
+      if (own != own_next) begin
+        own <= own_next;
+      end
       if (own_top != own_next) begin
         own_top <= own_next;
       end
       if (own_left != own_next) begin
         own_left <= own_next;
+      end
+      if (own_runs != own_next) begin
+        own_runs <= own_next;
       end
     end
   end
@@ -586,46 +635,43 @@ module ipred_refbuild_build
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [7:0] right;
-      logic [7:0] bottom;
-      right = ({1'b0, x} + ref_width < pending_right[p]) ? {1'b0, x} + ref_width : pending_right[p];
-      bottom = ({1'b0, y} + ref_height < pending_bottom[p]) ? {1'b0, y} + ref_height : pending_bottom[p];
       setup_top_valid[p] = pending_valid[p] && top_row >= 0 && 9'(pending_top[p]) <= top_row
                            && top_row < $signed({1'b0, pending_bottom[p]});
-      setup_top_entry[p] = right - {1'b0, x} + 8'(r);
+      setup_top_entry[p] = pending_top_end[p];
       setup_left_valid[p] = pending_valid[p] && left_column >= 0 && 9'(pending_left[p]) <= left_column
                             && left_column < $signed({1'b0, pending_right[p]});
-      setup_left_entry[p] = bottom - {1'b0, y} + 8'(r);
+      setup_left_entry[p] = pending_left_end[p];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup_top_watch) begin
       top_watch_valid <= setup_top_valid;
       top_watch_entry <= setup_top_entry;
+    end
+    if (setup_left_watch) begin
       left_watch_valid <= setup_left_valid;
       left_watch_entry <= setup_left_entry;
     end
     for (int p = 0; p < 4; p++) begin
       logic [7:0] top_entry;
       logic [7:0] left_entry;
-      top_entry = setup ? setup_top_entry[p] : top_watch_entry[p];
-      left_entry = setup ? setup_left_entry[p] : left_watch_entry[p];
-      if (setup) begin
+      top_entry = setup_top_watch ? setup_top_entry[p] : top_watch_entry[p];
+      left_entry = setup_left_watch ? setup_left_entry[p] : left_watch_entry[p];
+      if (setup_top_watch) begin
         top_watch_known[p] <= hit(top_bypass_write, top_entry);
-        left_watch_known[p] <= hit(left_bypass_write, left_entry);
-      end else begin
-        if (!top_watch_known[p] && hit(top_bypass_write, top_entry)) begin
-          top_watch_known[p] <= 1'b1;
-        end
-        if (!left_watch_known[p] && hit(left_bypass_write, left_entry)) begin
-          left_watch_known[p] <= 1'b1;
-        end
+      end else if (!top_watch_known[p] && hit(top_bypass_write, top_entry)) begin
+        top_watch_known[p] <= 1'b1;
       end
-      if ((setup || !top_watch_known[p]) && hit(top_bypass_write, top_entry)) begin
+      if (setup_left_watch) begin
+        left_watch_known[p] <= hit(left_bypass_write, left_entry);
+      end else if (!left_watch_known[p] && hit(left_bypass_write, left_entry)) begin
+        left_watch_known[p] <= 1'b1;
+      end
+      if ((setup_top_watch || !top_watch_known[p]) && hit(top_bypass_write, top_entry)) begin
         top_watch_value[p] <= value_at(top_bypass_write, top_entry);
       end
-      if ((setup || !left_watch_known[p]) && hit(left_bypass_write, left_entry)) begin
+      if ((setup_left_watch || !left_watch_known[p]) && hit(left_bypass_write, left_entry)) begin
         left_watch_value[p] <= value_at(left_bypass_write, left_entry);
       end
     end
@@ -664,7 +710,7 @@ module ipred_refbuild_build
   logic [9:0] left_processed_value;
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup_fill) begin
       left1_valid <= hit(left_bypass_write, 8'd1);
       left1_value <= value_at(left_bypass_write, 8'd1);
       lead_valid <= lead_none || hit(top_bypass_write, lead_entry);
@@ -759,7 +805,7 @@ module ipred_refbuild_build
   end
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup_fill) begin
       left1_pending <= pending_at(left_column, $signed({2'b0, y}) - $signed({6'b0, r}));
       lead_pending <= pending_at((lead_unit == 6'd0) ? left_column
                                                      : $signed({2'b0, x}) + $signed({1'b0, lead_unit - 6'd1, 2'b00}),
@@ -801,8 +847,8 @@ module ipred_refbuild_build
   // the next cycle. A run is written through the chain port when that is
   // free: once its source is known, or in the cycle its source is in the
   // bypass write, so that both land together.
-  assign array_run[0] = own_top ? build_run[0] : owner_run[0];
-  assign array_run[1] = own_left ? build_run[1] : owner_run[1];
+  assign array_run[0] = own_runs ? build_run[0] : owner_run[0];
+  assign array_run[1] = own_runs ? build_run[1] : owner_run[1];
 
   assign runs_known = (!build_run[0].valid || build_run[0].known) && (!build_run[1].valid || build_run[1].known);
   assign runs_idle = !array_run[0].valid && !array_run[1].valid;
@@ -1133,7 +1179,7 @@ module ipred_refbuild_build
   logic [9:0] corner_latch_value;
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup_corner) begin
       running_luma <= luma;
       corner_r <= r;
       corner_row <= y[1:0] - 2'd1;
@@ -1264,7 +1310,7 @@ module ipred_refbuild_build
     corner_state_next = corner_state;
     live_wait_next = live_wait;
     slot_wait_next = slot_wait;
-    if (rst || setup) begin
+    if (rst || setup_corner) begin
       corner_state_next = rst ? CORNER_IDLE : CORNER_LIVE;
       live_wait_next = 1'b0;
       slot_wait_next = 1'b0;
@@ -1293,7 +1339,7 @@ module ipred_refbuild_build
     corner_state <= corner_state_next;
     live_wait <= live_wait_next;
     slot_wait <= slot_wait_next;
-    if (rst || setup) begin
+    if (rst || setup_corner) begin
       live_sent <= 1'b0;
       slot_sent <= 1'b0;
     end else if (running) begin
@@ -1431,7 +1477,7 @@ module ipred_refbuild_build
   assign top_group = top_unit.group;
 
   always_comb begin
-    top_issue_valid = running && !top_issued;
+    top_issue_valid = running_top && !top_issued;
     top_issue_first = top_unit.first;
     top_issue_count = top_unit.zero ? r + 3'd1 : 3'd4;
     top_issue_source = SOURCE_RUNNING;
@@ -1497,7 +1543,7 @@ module ipred_refbuild_build
   assign word_start = (cidx == 2'd2) ? 5'd12 : 5'd0;
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup_top) begin
       if (line_position[4:0] == word_start) begin
         corner_line <= {line_position[13], line_position[12:5] - 8'd1, luma ? 5'd23 : word_start + 5'd11};
       end else begin
@@ -1610,8 +1656,8 @@ module ipred_refbuild_build
     .clk             (clk),
     .rst             (rst),
     .test_enable     (test_enable),
-    .clear           (setup),
-    .run             (running),
+    .clear           (setup_top),
+    .run             (running_top),
     .issue_valid     (top_issue_valid),
     .issue_kind      (top_issue_kind),
     .issue_first     (top_issue_first),
@@ -1721,7 +1767,7 @@ module ipred_refbuild_build
   row_unit_t left_unit;
 
   always_comb begin
-    left_issue_valid = running && !left_issued;
+    left_issue_valid = running_left && !left_issued;
     left_issue_source = (left_count == 8'd0) ? SOURCE_LEAD : SOURCE_RUNNING;
     left_issue_corner = 1'b0;
     left_issue_read = 1'b0;
@@ -1759,7 +1805,7 @@ module ipred_refbuild_build
   assign left_issue_grant = !(left_issue_valid && left_issue_read) || left_grant[left_group[0]];
 
   always_ff @(posedge clk) begin
-    if (setup) begin
+    if (setup_left) begin
       left_started <= r == 3'd0;
       left_group <= row_first;
       left_unit <= row_unit(row_first);
@@ -1836,8 +1882,8 @@ module ipred_refbuild_build
     .clk             (clk),
     .rst             (rst),
     .test_enable     (test_enable),
-    .clear           (setup),
-    .run             (running),
+    .clear           (setup_left),
+    .run             (running_left),
     .issue_valid     (left_issue_valid),
     .issue_kind      (left_issue_kind),
     .issue_first     (left_issue_first),

@@ -139,8 +139,10 @@ module ipred_refbuild_chain (
 
   assign enqueue = issue_go && issue_kind != KIND_PENDING;
 
-  // head unit
+  // head unit, and whether it is done in this cycle
   unit_t           unit;
+  logic            take;
+  logic            deferred;
   logic            unit_ready;
   logic            fill_known;
   logic [9:0]      fill_value;
@@ -152,8 +154,37 @@ module ipred_refbuild_chain (
   logic            arrive_head;
   logic            corner_head;
 
+  // The head entry is kept in a register of its own, so that the head
+  // unit's fields come without the queue's select. It follows the head as it
+  // moves on, and while the queue is empty it takes the unit on offer, which
+  // counts only once the unit is queued; so the late grant does not reach it.
+  unit_t head_entry;
+  unit_t issued;
+
+  assign issued = '{kind: issue_kind, first: issue_first, count: issue_count, source: issue_source,
+                    smooth: issue_smooth, corner: issue_corner, arrived: 1'b0,
+                    last: issue_first + 8'(issue_count) - 8'd1, after_pending: carry_valid,
+                    pending_last: carry_last, payload: issue_payload, data: '0};
+
+  always_ff @(posedge clk) begin
+    if (take ? count == 3'd1 : count == 3'd0) begin
+      head_entry <= issued;
+    end else if (take) begin
+      head_entry <= queue[head + 2'd1];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || clear)
+                   count != 3'd0 |-> {head_entry.kind, head_entry.first, head_entry.count, head_entry.source,
+                                      head_entry.smooth, head_entry.corner, head_entry.last,
+                                      head_entry.after_pending, head_entry.pending_last, head_entry.payload}
+                                     == {queue[head].kind, queue[head].first, queue[head].count,
+                                         queue[head].source, queue[head].smooth, queue[head].corner,
+                                         queue[head].last, queue[head].after_pending,
+                                         queue[head].pending_last, queue[head].payload});
+
   always_comb begin
-    stored = queue[head];
+    stored = head_entry;
     stored.arrived = arrived[head];
     stored.data = '0;
     for (int slot = 0; slot < 4; slot++) begin
@@ -223,10 +254,7 @@ module ipred_refbuild_chain (
     );
 
     always_ff @(posedge unit_clock) begin
-      entry <= '{kind: issue_kind, first: issue_first, count: issue_count, source: issue_source,
-                 smooth: issue_smooth, corner: issue_corner, arrived: 1'b0,
-                 last: issue_first + 8'(issue_count) - 8'd1, after_pending: carry_valid,
-                 pending_last: carry_last, payload: issue_payload, data: '0};
+      entry <= issued;
     end
 
     assign queue[slot] = entry;
@@ -300,9 +328,6 @@ module ipred_refbuild_chain (
   assign defer_entry = running_entry;
 
   // the write of this cycle, and whether the head unit is done
-  logic take;
-  logic deferred;
-
   assign deferred = defer_request && defer_ok;
 
   always_comb begin

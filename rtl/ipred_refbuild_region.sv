@@ -118,11 +118,15 @@ module ipred_refbuild_region
 
   assign from_line = region_y == 7'd0;
 
+  logic advance;
+
+  assign advance = state == STATE_SEND && read_wait == 3'd0 && beat == 3'd4 && group + 5'd1 != group_count;
+
   always_comb begin
     group_next = group;
     if (state == STATE_IDLE) begin
       group_next = '0;
-    end else if (state == STATE_SEND && read_wait == 3'd0 && beat == 3'd4 && group + 5'd1 != group_count) begin
+    end else if (advance) begin
       group_next = group + 5'd1;
     end
   end
@@ -130,22 +134,36 @@ module ipred_refbuild_region
   always_ff @(posedge clk) begin
     logic [7:0]  column;
     logic [7:0]  row;
-    logic [12:0] line_column;
-    logic [20:0] product;
-    logic [7:0]  third;
-    logic [12:0] base;
     column = {1'b0, region_x} + {group_next, 3'b000};
     row = {1'b0, region_y} + {group_next, 3'b000};
-    line_column = origin_x_held + 13'(column);
-    product = 21'(line_column >> 3) * 21'd683;
-    third = product[18:11];
-    base = 13'({third, 3'b000}) * 13'd3;
     above_column <= column;
     left_row <= row;
-    above_inside <= line_column < width_held && (from_line || column < ctu_size);
+    above_inside <= origin_x_held + 13'(column) < width_held && (from_line || column < ctu_size);
     left_inside <= row < ctu_size && origin_y_held + 13'(row) < height_held;
-    line_third <= third;
-    line_offset <= 5'(line_column - base);
+  end
+
+  // The line-buffer word of the first group is divided out in the corner
+  // cycle. Each later group is eight columns on, a third of a word.
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE || state == STATE_CORNER) begin
+      logic [12:0] line_column;
+      logic [20:0] product;
+      logic [7:0]  third;
+      logic [12:0] base;
+      line_column = origin_x_held + 13'(region_x);
+      product = 21'(line_column >> 3) * 21'd683;
+      third = product[18:11];
+      base = 13'({third, 3'b000}) * 13'd3;
+      line_third <= third;
+      line_offset <= 5'(line_column - base);
+    end else if (advance) begin
+      if (line_offset[4:3] == 2'd2) begin
+        line_third <= line_third + 8'd1;
+        line_offset <= '0;
+      end else begin
+        line_offset <= line_offset + 5'd8;
+      end
+    end
   end
 
   // reads of the group: 0 and 1 NH (or 0 the line buffer), 2 and 3 NV

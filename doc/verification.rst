@@ -259,8 +259,8 @@ A build that restarts in the very cycle that a flight slot is empty keeps that s
 masks, so it could later wait on the new TU in that slot. No run has shown it, and no test forces
 it.
 
-Angular lanes whose PDPC weight is zero may select past the end of the 11-sample side window. The
-value is never used, but a four-state simulation shows it as unknown.
+Angular lanes whose PDPC weight is zero may point past the end of the 11-sample side window. Such a
+lane picks no sample and reads zero, which is never used, so no test can see a fault in that pick.
 
 The ``dependent`` run holds its figure only to the bound of 8 cycles, so a design that loses the
 early start of some or all dependent 4x4 blocks (7.13 or 8.00 cycles) still passes.

@@ -1207,7 +1207,7 @@ module ipred_angular
   // ---------------------------------------------------------------------------------------
   // lanes
 
-  logic [7:0][9:0] side_held;
+  logic [7:0][9:0] side_sample;
   logic [7:0][9:0] sample;
 
   stage_t p2;
@@ -1223,7 +1223,7 @@ module ipred_angular
   logic  p3_valid;
   logic  p4_valid;
   logic [10:0][9:0] p2_main;
-  logic [8:0][9:0]  p2_side;
+  logic [10:0][9:0] p2_side;
   logic [9:0]       p2_corner;
   logic [9:0]       bottom_left;
   logic [9:0]       top_right;
@@ -1246,9 +1246,9 @@ module ipred_angular
       .p1_side             (p1.side[lane]),
       .p1_x                (p1.x),
       .p1_y                (p1.y),
-      .side_window         (side_window),
-      .side_held           (side_held[lane]),
+      .side_sample         (side_sample[lane]),
       .p2_main_window      (p2_main),
+      .p2_side_window      (p2_side),
       .bottom_left         (bottom_left),
       .top_right           (top_right),
       .corner              (p2_corner),
@@ -1257,7 +1257,7 @@ module ipred_angular
     );
   end
 
-  // Projection passes write up to eight entries in P2, from the side samples the lanes hold,
+  // Projection passes write up to eight entries in P2, from the side samples the lanes pick,
   // each entry behind its own clock gate. P0 leaves an empty slot after the last projection
   // pass, so the first beat reads the last entries in P1 only after they are written.
   for (genvar entry = 0; entry < 64; entry++) begin : g_extension
@@ -1275,7 +1275,7 @@ module ipred_angular
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= side_held[entry % 8];
+      value <= side_sample[entry % 8];
     end
 
     assign extension[entry] = value;
@@ -1315,7 +1315,7 @@ module ipred_angular
     p4_beat_done <= p3_beat_done;
     p4_last <= p3_last;
     p2_main <= main_window;
-    p2_side <= side_window[8:0];
+    p2_side <= side_window;
     p2_corner <= ref_top[0];
   end
 

@@ -1,6 +1,6 @@
-// One sample lane of the angular unit. In P1 the lane picks its side sample and looks up the
-// filter or planar weights and the PDPC weights. P2 shifts the four taps out of the main window
-// and forms their products in carry-save form, P3 adds them, rounds and clips (or takes the DC
+// One sample lane of the angular unit. In P1 the lane looks up the filter or planar weights and
+// the PDPC weights. P2 picks its side sample, shifts the four taps out of the main window and
+// forms their products in carry-save form, P3 adds them, rounds and clips (or takes the DC
 // value) while it sums the PDPC terms that do not depend on the prediction, and P4 completes
 // PDPC and the clip.
 module ipred_angular_lane #(
@@ -21,11 +21,11 @@ module ipred_angular_lane #(
   input  logic [3:0]             p1_side,
   input  logic [5:0]             p1_x,
   input  logic [5:0]             p1_y,
-  input  logic [10:0][9:0]       side_window,
 
   // P2
-  output logic [9:0]             side_held,
+  output logic [9:0]             side_sample,
   input  logic [10:0][9:0]       p2_main_window,
+  input  logic [10:0][9:0]       p2_side_window,
   input  logic [9:0]             bottom_left,
   input  logic [9:0]             top_right,
   input  logic [9:0]             corner,
@@ -87,16 +87,19 @@ module ipred_angular_lane #(
     endcase
   endfunction
 
-  // P1: the lane's place in the beat and its side sample. A lane whose PDPC weight is zero may
-  // point past the 11 samples of the window; its side sample is never used.
-  logic [5:0] own_place;
-  logic [4:0] fraction;
-  logic [9:0] side_sample;
+  // P1: the lane's place in the beat and its side sample select. A lane whose PDPC weight is zero
+  // may point past the 11 samples of the window; it then selects none, and its side sample is
+  // never used.
+  logic [5:0]  own_place;
+  logic [4:0]  fraction;
+  logic [10:0] side_select;
 
   always_comb begin
     own_place = place(p1_pattern, 3'(LANE));
     fraction = p1_fraction;
-    side_sample = side_window[p1_side];
+    for (int j = 0; j < 11; j++) begin
+      side_select[j] = p1_side == 4'(j);
+    end
   end
 
   // P1: filter or planar weights
@@ -172,7 +175,7 @@ module ipred_angular_lane #(
   logic [2:0]       p2_tap_offset;
   logic [3:0][6:0]  p2_coefficient;
   logic             p2_negate;
-  logic [9:0]       p2_side;
+  logic [10:0]      p2_side_select;
   logic [3:0]       p2_weight_first;
   logic [3:0]       p2_weight_second;
 
@@ -189,12 +192,22 @@ module ipred_angular_lane #(
   always_ff @(posedge clk) begin
     p2_tap_offset <= p1_tap;
     p2_coefficient <= coefficient;
-    p2_side <= side_sample;
+    p2_side_select <= side_select;
     p2_weight_first <= weight_first;
     p2_weight_second <= weight_second;
   end
 
-  assign side_held = p2_side;
+  // P2: side sample from the registered side window
+  logic [9:0] p2_side;
+
+  always_comb begin
+    p2_side = '0;
+    for (int j = 0; j < 11; j++) begin
+      p2_side = p2_side | (p2_side_window[j] & {10{p2_side_select[j]}});
+    end
+  end
+
+  assign side_sample = p2_side;
 
   // one row of full adders, sum and carry
   function automatic logic [1:0][15:0] full_add(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);

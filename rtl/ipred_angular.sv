@@ -1138,11 +1138,9 @@ module ipred_angular
   logic [LEAD+REF_LENGTH-1:0][9:0] left_lead;
   logic [10:0][9:0] top_window;
   logic [10:0][9:0] left_window;
-  logic [10:0][9:0] main_full;
   logic [10:0][9:0] side_window;
   logic [EXTENSION_LEAD+63:0][9:0] extension_reversed;
   logic [63:0][9:0] extension;
-  logic [9:0]       last_sample;
   logic [10:0][9:0] main_window;
   logic [10:0]      p1_vertical;
 
@@ -1184,22 +1182,46 @@ module ipred_angular
     end
   end
 
+  // Each main window sample is one AND-OR over both windows: its own place in the main array, the
+  // last sample of the reference, or a side sample for direct negative angles. The picks come
+  // from P1 registers and settle long before the windows, so no swap or select follows the shift.
+  logic [10:0][10:0] pick_main;
+  logic [10:0][3:0]  pick_side;
+  logic [10:0][10:0] pick_top;
+  logic [10:0][10:0] pick_left;
+
   always_comb begin
     for (int j = 0; j < 11; j++) begin
-      main_full[j] = p1_vertical[j] ? top_window[j] : left_window[j];
       side_window[j] = p1_vertical[j] ? left_window[j] : top_window[j];
     end
-    last_sample = '0;
+
+    // a sample past the reference end repeats the last one, which is always below it
     for (int j = 0; j < 11; j++) begin
-      last_sample = last_sample | (main_full[j] & {10{p1.last_select[j]}});
+      for (int k = 0; k < 11; k++) begin
+        if (k < j) begin
+          pick_main[j][k] = !p1.from_side[j] && p1.to_last[j] && p1.last_select[k];
+        end else if (k == j) begin
+          pick_main[j][k] = !p1.from_side[j] && !p1.to_last[j];
+        end else begin
+          pick_main[j][k] = 1'b0;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        pick_side[j][k] = p1.from_side[j] && p1.side_index[j] == 2'(k);
+      end
     end
+
     for (int j = 0; j < 11; j++) begin
-      if (p1.from_side[j]) begin
-        main_window[j] = side_window[p1.side_index[j]];
-      end else if (p1.to_last[j]) begin
-        main_window[j] = last_sample;
-      end else begin
-        main_window[j] = main_full[j];
+      for (int k = 0; k < 11; k++) begin
+        pick_top[j][k] = p1_vertical[j] ? pick_main[j][k] : k < 4 && pick_side[j][k % 4];
+        pick_left[j][k] = p1_vertical[j] ? k < 4 && pick_side[j][k % 4] : pick_main[j][k];
+      end
+    end
+
+    for (int j = 0; j < 11; j++) begin
+      main_window[j] = '0;
+      for (int k = 0; k < 11; k++) begin
+        main_window[j] = main_window[j] | (top_window[k] & {10{pick_top[j][k]}}) | (left_window[k] & {10{pick_left[j][k]}});
       end
     end
   end

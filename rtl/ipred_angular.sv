@@ -646,6 +646,11 @@ module ipred_angular
   logic [1:0]   extended_low;
   logic [7:0]   main_base;
   logic [7:0]   side_base;
+  logic [8:0]   base_limit;
+  logic [6:0]   base_along;
+  logic signed [11:0] base_step;
+  logic signed [11:0] base_start;
+  logic signed [11:0] base_reach;
   logic [8:0]   side_start;
   logic         last_beat;
   logic         pass_done;
@@ -696,6 +701,8 @@ module ipred_angular
     last_select[0] = main_reach <= 12'sd0;
     last_select[10] = main_reach >= 12'sd10;
     side_start = {2'd0, side_along} + 9'd1 + {7'd0, job.line} + 9'(LEAD);
+    base_start = $signed({5'd0, base_along}) + base_step;
+    base_reach = $signed({3'b0, base_limit}) - $signed({5'd0, base_along}) - base_step;
     main_base = 8'd0;
     side_base = 8'd0;
 
@@ -719,7 +726,7 @@ module ipred_angular
       end
       default: begin
         pass.lanes = 8'(((9'd1 << lanes_per_pass) - 9'd1) << first_lane);
-        main_base = main_reach < 0 ? 8'(job.limit) : main_start < 0 ? 8'd0 : 8'(main_start);
+        main_base = base_reach < 0 ? 8'(base_limit) : base_start < 0 ? 8'd0 : 8'(base_start);
         side_base = job.direct ? 8'd1 + 8'(LEAD) : 8'(side_start + (pdpc_project[0] ? weight_pass[20:9] : 12'd0));
         pass.from_side = from_side;
         pass.side_index = side_index;
@@ -1054,6 +1061,31 @@ module ipred_angular
 
     assign pdpc_project[index] = copy;
   end
+
+  // The main window base is summed from copies of its operands that drive nothing else, so the
+  // sum does not wait for the fanout of the limit, the along position and the step. The copies
+  // are held inverted, so that synthesis does not merge them with the originals.
+  logic [8:0]  limit_inverse;
+  logic [6:0]  along_inverse;
+  logic [11:0] step_inverse;
+
+  always_ff @(posedge job_clk) begin
+    limit_inverse <= ~job_bus.limit;
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (follow || reload) begin
+      along_inverse <= '1;
+      step_inverse <= ~job_bus.step_start[16:5];
+    end else begin
+      along_inverse <= ~main_along_next;
+      step_inverse <= ~step_pass_next[16:5];
+    end
+  end
+
+  assign base_limit = ~limit_inverse;
+  assign base_along = ~along_inverse;
+  assign base_step = $signed(~step_inverse);
 
   always_ff @(posedge issue_clk) begin
     if (follow || reload) begin

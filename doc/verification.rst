@@ -259,8 +259,8 @@ A build that restarts in the very cycle that a flight slot is empty keeps that s
 masks, so it could later wait on the new TU in that slot. No run has shown it, and no test forces
 it.
 
-Angular lanes whose PDPC weight is zero may select past the end of the 11-sample side window. The
-value is never used, but a four-state simulation shows it as unknown.
+Angular lanes whose PDPC weight is zero may point past the end of the 11-sample side window. Such a
+lane picks no sample and reads zero, which is never used, so no test can see a fault in that pick.
 
 The ``dependent`` run holds its figure only to the bound of 8 cycles, so a design that loses the
 early start of some or all dependent 4x4 blocks (7.13 or 8.00 cycles) still passes.
@@ -304,10 +304,11 @@ unnoticed. A second beat that comes late after such an arming is seen only when 
 played with random gaps, which no bench run does.
 
 The angular unit holds copies that only split fanout: three of the beat pattern, four of each
-lane's negate flag, and the window base and swap copies. A fault in one copy changes only the
-logic behind it. No mutant has been run on a single copy, so we do not know that the bench
-catches each of them. A stale projection reach (the registered window base and room of a
-projection pass) fails the ``angular``, ``workload`` and ``dependent`` runs.
+lane's negate flag, the window base and swap copies, and the inverted copies of the limit, the
+along position and the step that the main window base is summed from. A fault in one copy changes
+only the logic behind it. No mutant has been run on a single copy, so we do not know that the bench
+catches each of them. A stale projection reach (the registered window base and room of a projection
+pass) fails the ``angular``, ``workload`` and ``dependent`` runs.
 
 During DC passes the lanes of the angular unit see the sum of the pass, not the running total.
 Those passes are never predicted from, so no run can tell the two apart.

@@ -646,6 +646,11 @@ module ipred_angular
   logic [1:0]   extended_low;
   logic [7:0]   main_base;
   logic [7:0]   side_base;
+  logic [8:0]   base_limit;
+  logic [6:0]   base_along;
+  logic signed [11:0] base_step;
+  logic signed [11:0] base_start;
+  logic signed [11:0] base_reach;
   logic [8:0]   side_start;
   logic         last_beat;
   logic         pass_done;
@@ -696,6 +701,8 @@ module ipred_angular
     last_select[0] = main_reach <= 12'sd0;
     last_select[10] = main_reach >= 12'sd10;
     side_start = {2'd0, side_along} + 9'd1 + {7'd0, job.line} + 9'(LEAD);
+    base_start = $signed({5'd0, base_along}) + base_step;
+    base_reach = $signed({3'b0, base_limit}) - $signed({5'd0, base_along}) - base_step;
     main_base = 8'd0;
     side_base = 8'd0;
 
@@ -719,7 +726,7 @@ module ipred_angular
       end
       default: begin
         pass.lanes = 8'(((9'd1 << lanes_per_pass) - 9'd1) << first_lane);
-        main_base = main_reach < 0 ? 8'(job.limit) : main_start < 0 ? 8'd0 : 8'(main_start);
+        main_base = base_reach < 0 ? 8'(base_limit) : base_start < 0 ? 8'd0 : 8'(base_start);
         side_base = job.direct ? 8'd1 + 8'(LEAD) : 8'(side_start + (pdpc_project[0] ? weight_pass[20:9] : 12'd0));
         pass.from_side = from_side;
         pass.side_index = side_index;
@@ -1055,6 +1062,31 @@ module ipred_angular
     assign pdpc_project[index] = copy;
   end
 
+  // The main window base is summed from copies of its operands that drive nothing else, so the
+  // sum does not wait for the fanout of the limit, the along position and the step. The copies
+  // are held inverted, so that synthesis does not merge them with the originals.
+  logic [8:0]  limit_inverse;
+  logic [6:0]  along_inverse;
+  logic [11:0] step_inverse;
+
+  always_ff @(posedge job_clk) begin
+    limit_inverse <= ~job_bus.limit;
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (follow || reload) begin
+      along_inverse <= '1;
+      step_inverse <= ~job_bus.step_start[16:5];
+    end else begin
+      along_inverse <= ~main_along_next;
+      step_inverse <= ~step_pass_next[16:5];
+    end
+  end
+
+  assign base_limit = ~limit_inverse;
+  assign base_along = ~along_inverse;
+  assign base_step = $signed(~step_inverse);
+
   always_ff @(posedge issue_clk) begin
     if (follow || reload) begin
       phase <= first_phase(job_bus.negative && !job_bus.direct, job_bus.dc_passes != 4'd0, job_bus.corner_pass);
@@ -1138,11 +1170,9 @@ module ipred_angular
   logic [LEAD+REF_LENGTH-1:0][9:0] left_lead;
   logic [10:0][9:0] top_window;
   logic [10:0][9:0] left_window;
-  logic [10:0][9:0] main_full;
   logic [10:0][9:0] side_window;
   logic [EXTENSION_LEAD+63:0][9:0] extension_reversed;
   logic [63:0][9:0] extension;
-  logic [9:0]       last_sample;
   logic [10:0][9:0] main_window;
   logic [10:0]      p1_vertical;
 
@@ -1184,22 +1214,46 @@ module ipred_angular
     end
   end
 
+  // Each main window sample is one AND-OR over both windows: its own place in the main array, the
+  // last sample of the reference, or a side sample for direct negative angles. The picks come
+  // from P1 registers and settle long before the windows, so no swap or select follows the shift.
+  logic [10:0][10:0] pick_main;
+  logic [10:0][3:0]  pick_side;
+  logic [10:0][10:0] pick_top;
+  logic [10:0][10:0] pick_left;
+
   always_comb begin
     for (int j = 0; j < 11; j++) begin
-      main_full[j] = p1_vertical[j] ? top_window[j] : left_window[j];
       side_window[j] = p1_vertical[j] ? left_window[j] : top_window[j];
     end
-    last_sample = '0;
+
+    // a sample past the reference end repeats the last one, which is always below it
     for (int j = 0; j < 11; j++) begin
-      last_sample = last_sample | (main_full[j] & {10{p1.last_select[j]}});
+      for (int k = 0; k < 11; k++) begin
+        if (k < j) begin
+          pick_main[j][k] = !p1.from_side[j] && p1.to_last[j] && p1.last_select[k];
+        end else if (k == j) begin
+          pick_main[j][k] = !p1.from_side[j] && !p1.to_last[j];
+        end else begin
+          pick_main[j][k] = 1'b0;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        pick_side[j][k] = p1.from_side[j] && p1.side_index[j] == 2'(k);
+      end
     end
+
     for (int j = 0; j < 11; j++) begin
-      if (p1.from_side[j]) begin
-        main_window[j] = side_window[p1.side_index[j]];
-      end else if (p1.to_last[j]) begin
-        main_window[j] = last_sample;
-      end else begin
-        main_window[j] = main_full[j];
+      for (int k = 0; k < 11; k++) begin
+        pick_top[j][k] = p1_vertical[j] ? pick_main[j][k] : k < 4 && pick_side[j][k % 4];
+        pick_left[j][k] = p1_vertical[j] ? k < 4 && pick_side[j][k % 4] : pick_main[j][k];
+      end
+    end
+
+    for (int j = 0; j < 11; j++) begin
+      main_window[j] = '0;
+      for (int k = 0; k < 11; k++) begin
+        main_window[j] = main_window[j] | (top_window[k] & {10{pick_top[j][k]}}) | (left_window[k] & {10{pick_left[j][k]}});
       end
     end
   end
@@ -1207,7 +1261,7 @@ module ipred_angular
   // ---------------------------------------------------------------------------------------
   // lanes
 
-  logic [7:0][9:0] side_held;
+  logic [7:0][9:0] side_sample;
   logic [7:0][9:0] sample;
 
   stage_t p2;
@@ -1223,7 +1277,7 @@ module ipred_angular
   logic  p3_valid;
   logic  p4_valid;
   logic [10:0][9:0] p2_main;
-  logic [8:0][9:0]  p2_side;
+  logic [10:0][9:0] p2_side;
   logic [9:0]       p2_corner;
   logic [9:0]       bottom_left;
   logic [9:0]       top_right;
@@ -1246,9 +1300,9 @@ module ipred_angular
       .p1_side             (p1.side[lane]),
       .p1_x                (p1.x),
       .p1_y                (p1.y),
-      .side_window         (side_window),
-      .side_held           (side_held[lane]),
+      .side_sample         (side_sample[lane]),
       .p2_main_window      (p2_main),
+      .p2_side_window      (p2_side),
       .bottom_left         (bottom_left),
       .top_right           (top_right),
       .corner              (p2_corner),
@@ -1257,7 +1311,7 @@ module ipred_angular
     );
   end
 
-  // Projection passes write up to eight entries in P2, from the side samples the lanes hold,
+  // Projection passes write up to eight entries in P2, from the side samples the lanes pick,
   // each entry behind its own clock gate. P0 leaves an empty slot after the last projection
   // pass, so the first beat reads the last entries in P1 only after they are written.
   for (genvar entry = 0; entry < 64; entry++) begin : g_extension
@@ -1275,7 +1329,7 @@ module ipred_angular
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= side_held[entry % 8];
+      value <= side_sample[entry % 8];
     end
 
     assign extension[entry] = value;
@@ -1315,7 +1369,7 @@ module ipred_angular
     p4_beat_done <= p3_beat_done;
     p4_last <= p3_last;
     p2_main <= main_window;
-    p2_side <= side_window[8:0];
+    p2_side <= side_window;
     p2_corner <= ref_top[0];
   end
 

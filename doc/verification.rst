@@ -53,9 +53,17 @@ are offered as soon as the files allow, so the block sets the pace.
 The testbench checks the stand-in's own latency on every MIP block. If the block's last boundary
 beat transfers on edge t, its first prediction beat must be valid on edge t + 2 and not before. When
 an earlier prediction beat is still waiting, the beat is due on the edge after that one transfers
-instead. A random gap of the player (``backpressure`` only) may hold it back further. Each case
-reports how many MIP blocks were checked and how many took their first prediction beat exactly two
-edges after the boundary, and it fails if a MIP TU of the case went unchecked.
+instead. A random gap of the player (``backpressure`` and ``mip_gaps``) may hold it back further.
+Each case reports how many MIP blocks were checked and how many took their first prediction beat on
+the first edge allowed, and it fails if a MIP TU of the case went unchecked.
+
+For the ``mip_gaps`` case the stand-in breaks the integration rule both ways, which is why that case
+is played after the ``mip`` run's figures are taken. About half of the MIP blocks, picked by a hash
+of the block's first prediction beat, are answered a cycle early: the stand-in looks at ``bound``
+halfway through the cycle, and if the block's last boundary beat transfers on the coming edge t, it
+offers the first prediction beat from edge t + 1 on, which the latency check then expects. The
+prediction player also leaves gaps of 1 to 4 cycles before 30 % of the beats, so answers come late
+as well, and the two beats of a 4x4 block are often split.
 
 Figures
 -------
@@ -89,9 +97,12 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
    * - ``dependent``
      - ``dependent``
      - every beat, ``dependent_4x4_cycles``
-   * - ``all4x4_dual``, ``all4x4_single``, ``mip``, ``linebuf_edge``
+   * - ``all4x4_dual``, ``all4x4_single``, ``linebuf_edge``
      - the case of the same name
-     - every beat (``mip`` also its own loop figure)
+     - every beat
+   * - ``mip``
+     - ``mip``, then ``mip_gaps`` with early and late MIP answers
+     - every beat, the MIP loop figures (on ``mip`` only)
    * - ``angular``
      - ``angular``, ``isp_lines``
      - every beat
@@ -175,6 +186,26 @@ original ones. A DC block without neighbours takes a residual ramp over the whol
 inter block a prediction ramp over the bin's original values with residuals of 0 and 1. Both must
 leave on ``recon`` with all 128 codes of the bin, which the inverse mapping would merge in pairs.
 The generator checks that the expected output has this property.
+
+Chroma factor change (case ``lmcs_single``, picture 6). A single tree with CTU 32 and LMCS, 256
+by 64 samples, whose CTUs alternate between bright and dark. The LMCS bins alternate between
+codewords of 40 and 90, and the two levels fall in bins of different codewords, so the chroma
+scaling factor (3,276 or 1,456) changes from each CTU to the next. Every CTU starts with a 16x16 intra CU whose luma and Cb are uncoded and whose Cr is
+coded, and the other three CUs are inter, with a flat luma prediction of 900 or 100 and no luma
+residual. The residual tracker of ``ipred_recon`` then passes the luma and Cb TUs at once and
+reaches the Cr TU while the builder still works on the Cb block, so the Cr TU is queued later with
+its residual already waiting. In that case the factor register still holds the factor of the queue
+slot's previous entry, four TUs back and in the CTU before, and only the one-cycle wait for the
+registered factor keeps it from scaling the first Cr beat.
+
+MIP answers off the limit (case ``mip_gaps``, in the ``mip`` run). Four pictures of a dual tree
+with CTU 32, 128 by 64 samples, whose CTUs all have their neighbour flags at 0, so every CTU has
+a top row and a left column of its own. Luma is all 4x4, from QT, BT and TT splits, and is all MIP
+in the first and third picture and seven in ten MIP (the rest angular) in the other two. A MIP
+block on such an edge fills its missing line from a sample of the block before it, which is often
+still owed, so its build leaves a deferred fill run. The stand-in answers early and late as
+described above. We picked the seed from a search of eight because its pictures catch both checks
+of the MIP landing arming (see below).
 
 Middle of a wide picture (case ``linebuf_edge``, picture 2). The first picture uses only the first
 two and the last two CTU columns of a 6,144-wide picture, so it reads line-buffer banks 0, 3, 4
@@ -283,11 +314,14 @@ builder's job check no longer has. Both checks run in simulation only.
 The four copies of the builder's write-back valid differ only in which part of the beat they
 select against a replayed beat. Swapping two of them is an equivalent change that no test can see.
 
-A chroma TU scaled by LMCS waits a cycle for its registered scale factor. Without that wait the
-bench still passes (``cclm_lmcs``, ``workload``, ``all4x4_single`` and ``registers`` were run),
-because the factor left over from the TU before is almost always that of the same luma average.
-A TU whose average differs from that of the TU before it, with its residual already waiting, would
-be needed to see the difference.
+A chroma TU scaled by LMCS waits a cycle for its registered scale factor. In a stream in decoding
+order the TU before a chroma TU lies in the same region (64x64, or the CTU of 32) and has the same
+luma average, so the wait matters only when the residual tracker reaches a chroma TU before it is queued and finds a
+factor left from an older TU in the queue slot. Picture 6 of ``lmcs_single`` does this on 13 of its
+16 CTUs, and with the wait removed by hand ``cclm_lmcs`` fails on 13 recon beats. Before that
+picture, only ``linebuf_edge`` (12 beats) and ``ctu_corner`` (1 beat) failed without the wait, from
+a few such TUs that their random trees happen to contain. The picture depends on the builder
+holding the Cr TU back while it works on the Cb block, so a faster builder could hide it again.
 
 The angular unit advances its issue registers before a job is taken and reloads them when it is
 not, and it takes a job only once the job bus has held still for two cycles. The bench passes with
@@ -299,9 +333,13 @@ today.
 
 A MIP build that ends in the cycle of its producer's first beat arms the second beat's landing
 itself, only when the build left no deferred fill run and the second beat's mapping is valid. The
-bench never reaches that cycle with a run or without the mapping, so removing either check goes
-unnoticed. A second beat that comes late after such an arming is seen only when the ``mip`` case is
-played with random gaps, which no bench run does.
+``mip`` case never reaches that cycle with a run or without the mapping. In ``mip_gaps`` a copy
+of the design with counters saw it 10 times with a run left and 5 times without the mapping, and
+21 armings followed by a second beat that came late. With either check removed by hand, the
+``mip`` run fails on ``mip_gaps`` (2 bound beats without the run check, 5 without the mapping
+check) and still passes ``mip``. These cycles are reached only by chance of the answer timing, a
+few times a case, so a change in the MIP loop's timing can hide them again. Six of the eight seeds
+we tried caught both checks.
 
 Copies of a register that exist only to split its fanout must differ in their inputs or all carry
 ``keep``, because synthesis merges identical flops and folds a plain copy into a kept one. The two

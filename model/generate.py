@@ -660,6 +660,27 @@ def case_mip(attempt=0):
     return case
 
 
+def case_mip_gaps(attempt=0):
+    """MIP luma in CTUs of 32 without neighbours, so that every CTU has a top row and a left
+    column whose lines are filled from a sample of the block before. The pictures alternate
+    between 4x4 MIP blocks only and 4x4 blocks of which three in ten are angular. The bench
+    plays the case with early and late MIP answers. We picked the seed from a search because its
+    pictures catch both checks of the builder's MIP landing arming."""
+    case = Case("mip_gaps", 9001 + 7919 * attempt)
+    rng = case.rng
+    weights = {QT: 2, BT_H: 1, BT_V: 1, TT_H: 1, TT_V: 1}
+    alone = dict(left=False, above=False, above_right=False, above_left=False)
+    flags = {(column, row): alone for column in range(4) for row in range(2)}
+    chroma = Partitioner(rng, split_by_size({16: 0.8, 8: 0.5}), min_size=4)
+    for mip in (1.0, 0.7, 1.0, 0.7):
+        profile = Profile(rng, intra=1.0 - mip, mip=mip, cclm=0.35)
+        luma = Partitioner(rng, lambda w, h: 1.0, weights=weights, min_size=4)
+        emitter = Emitter(case, profile, luma, chroma)
+        play_picture(case, 128, 64, 5, True, lambda c, r, lx, ly: emitter.dual_tree_ctu(32, lx, ly), flags=flags,
+                     lmcs=random_lmcs(rng, 0, 15), chroma_scaling=True)
+    return case
+
+
 class ModeCoverage:
     """Picks modes so that every mode and every wide-angle mode appears, steepest angles first."""
 
@@ -1053,6 +1074,7 @@ def case_lmcs_single(attempt=0):
     case = Case("lmcs_single", 1313 + 7919 * attempt)
     first_cu_pictures(case)
     mapped_bin_picture(case)
+    factor_change_picture(case, 1616 + 7919 * attempt)
     return case
 
 
@@ -1188,6 +1210,39 @@ def mapped_bin_picture(case):
     case.checks.append(check)
 
 
+def factor_change_picture(case, seed):
+    """CTU 32 single tree in a checkerboard of bright and dark CTUs, so that the chroma scaling
+    factor changes with every CTU. The first CU of each CTU codes only its Cr residual, so the
+    residual tracker waits for the Cr TU while the builder still works on the Cb block, and then
+    finds its residual waiting. The other CUs are inter, with a flat luma prediction at the
+    CTU's level."""
+    main_rng = case.rng
+    case.rng = rng = random.Random(seed)
+    codewords = [0] + [40, 90] * 7 + [0]
+    lmcs = vi.derive_lmcs_tables(codewords, 1, 14, 0)
+    levels = (900, 100)
+    bins = [vi.lmcs_inverse_bin(vi.lmcs_forward(level, lmcs), lmcs) for level in levels]
+    assert lmcs.chroma_scale[bins[0]] != lmcs.chroma_scale[bins[1]]
+    chroma_modes = [vi.MODE_DC, vi.MODE_PLANAR, vi.MODE_LM, 50, vi.MODE_LM_L, 18, vi.MODE_LM_T]
+    turn = [0]
+
+    def emit(column, row, limit_x, limit_y):
+        level = levels[(column + row) % 2]
+        mode = chroma_modes[turn[0] % len(chroma_modes)]
+        turn[0] += 1
+        case.tu(0, 0, 0, 16, 16, mode=vi.MODE_DC, coded=0)
+        for cidx in (1, 2):
+            case.tu(cidx, 0, 0, 8, 8, mode=mode, coded=cidx - 1)
+        for x, y in ((16, 0), (0, 16), (16, 16)):
+            flat = [level + rng.randint(-3, 3) for _ in range(256)]
+            case.tu(0, x, y, 16, 16, source=bm.SOURCE_INTER, prediction=flat, coded=0)
+            for cidx in (1, 2):
+                case.tu(cidx, x // 2, y // 2, 8, 8, source=bm.SOURCE_INTER)
+
+    play_picture(case, 256, 64, 5, False, emit, lmcs=lmcs, chroma_scaling=True)
+    case.rng = main_rng
+
+
 def case_registers(attempt=0):
     case = Case("registers", 1010 + 7919 * attempt)
     rng = case.rng
@@ -1244,6 +1299,7 @@ CASES = {
     "dependent": (case_dependent, None),
     "all4x4_dual": (case_all4x4_dual, None),
     "mip": (case_mip, None),
+    "mip_gaps": (case_mip_gaps, None),
     "angular": (case_angular, angular_requirements),
     "linebuf_edge": (case_linebuf_edge, None),
     "ctu_corner": (case_ctu_corner, None),

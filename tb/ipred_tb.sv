@@ -78,6 +78,8 @@ module ipred_tb;
   int hold_limit = UNLIMITED;
   int desc_limit;
   int xpred_release = 0;
+  int xpred_early_release = 0;
+  int xpred_limit;
   int desc_sent;
   int resid_sent;
   int xpred_sent;
@@ -162,7 +164,7 @@ module ipred_tb;
   stream_source #(.WIDTH(96), .DEPTH(BEAT_DEPTH)) xpred_source (
     .clk         (core_clk),
     .cycle       (core_cycle),
-    .limit       (xpred_release),
+    .limit       (xpred_limit),
     .valid       (xpred_valid),
     .ready       (xpred_ready),
     .data        (xpred_beat),
@@ -327,6 +329,32 @@ module ipred_tb;
     end
   end
 
+  // With mip_early set, the stand-in answers about half of the blocks a cycle sooner than the
+  // integration notes require, picked by a hash of the block's first beat. It then looks at the
+  // boundary port halfway through the cycle and releases the block's beats if its last boundary
+  // beat transfers on the coming edge, so the first of them transfers one edge after that beat.
+  bit mip_early = 1'b0;
+
+  function automatic int mip_latency(input int index);
+    logic [31:0] hash;
+    hash = 32'(index) * 32'h9E37_79B1;
+    return (mip_early && hash[31]) ? 1 : 2;
+  endfunction
+
+  assign xpred_limit = mip_early && xpred_early_release > xpred_release ? xpred_early_release : xpred_release;
+
+  always @(negedge core_clk) begin
+    automatic int next = xpred_release;
+    automatic int boundary_beats = bound_sink.received + int'(bound_valid && bound_ready);
+    if (mip_early && xpred_generation == play_generation) begin
+      while (next < xpred_source.count && next < BEAT_DEPTH && xpred_allowed(next, boundary_beats)
+             && (boundary_needed(next) <= boundary_needed(next - 1) || mip_latency(next) == 1)) begin
+        next++;
+      end
+    end
+    xpred_early_release <= next;
+  end
+
   // MIP stand-in latency
   int mip_generation = 0;
   int mip_beat = UNLIMITED;
@@ -364,8 +392,9 @@ module ipred_tb;
   endfunction
 
   // The first prediction beat of a MIP block whose last boundary beat transferred on edge t must
-  // be offered from edge t + 2 on, or from the edge after the beat ahead of it left if that is
-  // later, and never before. Only a random gap of the player may hold it back longer.
+  // be offered from edge t + 2 on (t + 1 when the stand-in answers early), or from the edge after
+  // the beat ahead of it left if that is later, and never before. Only a random gap of the player
+  // may hold it back longer.
   function automatic string mip_latency_error(input int index);
     longint boundary_edge;
     longint due;
@@ -373,7 +402,7 @@ module ipred_tb;
     if (boundary_edge < 0) begin
       return xpred_valid ? "offered before its last boundary beat" : "";
     end
-    due = boundary_edge + 2;
+    due = boundary_edge + mip_latency(index);
     if (xpred_last_transfer + 1 > due) begin
       due = xpred_last_transfer + 1;
     end
@@ -405,9 +434,9 @@ module ipred_tb;
           mip_reported <= 1'b1;
         end
         if (xpred_valid && xpred_ready) begin
-          if (boundary_edge >= 0 && xpred_last_transfer + 1 > boundary_edge + 2) begin
+          if (boundary_edge >= 0 && xpred_last_transfer + 1 > boundary_edge + mip_latency(mip_beat)) begin
             mip_queued <= mip_queued + 1;
-          end else if (boundary_edge >= 0 && core_cycle == boundary_edge + 2) begin
+          end else if (boundary_edge >= 0 && core_cycle == boundary_edge + mip_latency(mip_beat)) begin
             mip_prompt <= mip_prompt + 1;
           end
           mip_beat <= next_mip_beat(mip_beat + 1);
@@ -865,7 +894,7 @@ module ipred_tb;
 
   // play the loaded case from its start
   task automatic start_play(input bit random_traffic = 1'b0, input bit toggles = 1'b0, input bit eager = 1'b0,
-                            input bit late = 1'b0);
+                            input bit late = 1'b0, input int xpred_gaps = 0);
     automatic int gap_chance = random_traffic ? 20 : 0;
     automatic longint budget;
     clear_registers();
@@ -874,7 +903,11 @@ module ipred_tb;
     ahb_limit = 0;
     desc_source.start(counts[1], seed * 3 + 1, gap_chance, 40);
     resid_source.start(counts[2], seed * 5 + 2, gap_chance, 40);
-    xpred_source.start(counts[3], seed * 7 + 3, gap_chance, 40);
+    if (random_traffic) begin
+      xpred_source.start(counts[3], seed * 7 + 3, gap_chance, 40);
+    end else begin
+      xpred_source.start(counts[3], seed * 7 + 3, xpred_gaps, 4);
+    end
     recon_sink.start(counts[4], random_traffic, seed * 11 + 4);
     bound_sink.start(counts[5], random_traffic, seed * 13 + 5);
     expected_pictures += counts[7];
@@ -907,7 +940,7 @@ module ipred_tb;
       fail($sformatf("case %s: MIP stand-in latency checked on %0d of %0d MIP blocks", case_name, mip_checked,
                      case_mip_blocks));
     end else if (case_mip_blocks > 0) begin
-      $display("case %s: MIP latency checked on %0d blocks, %0d taken 2 edges after the boundary, %0d queued",
+      $display("case %s: MIP latency checked on %0d blocks, %0d taken on the first edge allowed, %0d queued",
                case_name, mip_checked, mip_prompt, mip_queued);
     end
     if (recon_sink.mismatches + recon_sink.extras + bound_sink.mismatches + bound_sink.extras == 0) begin
@@ -1056,6 +1089,14 @@ module ipred_tb;
     dependent_cycles(SOURCE_MIP, cycles, blocks);
     $display("chain of %0d luma 4x4 MIP TUs", blocks);
     $display("FIGURE dependent_4x4_cycles %0.2f", cycles);
+
+    // MIP answers a cycle early and with random gaps, after the figures
+    load_case("mip_gaps");
+    mip_early = 1'b1;
+    start_play(.xpred_gaps(30));
+    wait_play_done();
+    mip_early = 1'b0;
+    check_status();
   endtask
 
   // register map, access rules and the picture start race

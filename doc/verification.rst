@@ -62,7 +62,7 @@ is played after the ``mip`` run's figures are taken. About half of the MIP block
 of the block's first prediction beat, are answered a cycle early: the stand-in looks at ``bound``
 halfway through the cycle, and if the block's last boundary beat transfers on the coming edge t, it
 offers the first prediction beat from edge t + 1 on, which the latency check then expects. The
-prediction player also leaves gaps of 1 to 4 cycles before 30 % of the beats, so answers come late
+prediction player also leaves gaps of 1 to 4 cycles before 30% of the beats, so answers come late
 as well, and the two beats of a 4x4 block are often split.
 
 Figures

@@ -311,10 +311,12 @@ each copy must be a variable of its own, as the angular lanes' negate copies are
 
 The angular unit holds copies that only split fanout: three of the beat pattern, four of each
 lane's negate flag, the window base and swap copies, and the inverted copies of the limit, the
-along position and the step that the main window base is summed from. A fault in one copy changes
-only the logic behind it. No mutant has been run on a single copy, so we do not know that the bench
-catches each of them. A stale projection reach (the registered window base and room of a projection
-pass) fails the ``angular``, ``workload`` and ``dependent`` runs.
+along position and the step that the main window base is summed from, and the DC sum's copies of
+the main and side windows. The DC sum's main copy is taken ahead of the main window picks, which
+leave the samples of a DC block unchanged. A fault in one copy changes only the logic behind it. No
+mutant has been run on a single copy, so we do not know that the bench catches each of them. A
+stale projection reach (the registered window base and room of a projection pass) fails the
+``angular``, ``workload`` and ``dependent`` runs.
 
 During DC passes the lanes of the angular unit see the sum of the pass, not the running total.
 Those passes are never predicted from, so no run can tell the two apart.

@@ -1395,10 +1395,23 @@ module ipred_angular
     end
   end
 
+  // The sum reads its own copies of the windows, not the registers that reach the lanes. The
+  // main copy is taken ahead of the main window picks, which never change a DC block's samples,
+  // and the side copy is held inverted so that synthesis keeps it apart from p2_side.
+  logic [7:0][9:0] dc_main;
+  logic [7:0][9:0] dc_side_inverse;
+
+  always_ff @(posedge pipe_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      dc_main[j] <= p1_vertical[j + 1] ? top_window[j + 1] : left_window[j + 1];
+      dc_side_inverse[j] <= ~side_window[j];
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      dc_term[j] = p2_dc_mask[j] ? {4'd0, p2_main[j + 1]} : 14'd0;
-      dc_term[j + 8] = p2_dc_mask[j + 8] ? {4'd0, p2_side[j]} : 14'd0;
+      dc_term[j] = p2_dc_mask[j] ? {4'd0, dc_main[j]} : 14'd0;
+      dc_term[j + 8] = p2_dc_mask[j + 8] ? {4'd0, ~dc_side_inverse[j]} : 14'd0;
     end
     dc_adds = p2.phase == PHASE_DC || p2.sum_first;
     dc_first = (p2.phase == PHASE_DC && p2.sum_first) || p2.phase == PHASE_BEAT;

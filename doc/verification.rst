@@ -318,6 +318,11 @@ mutant has been run on a single copy, so we do not know that the bench catches e
 stale projection reach (the registered window base and room of a projection pass) fails the
 ``angular``, ``workload`` and ``dependent`` runs.
 
+The bench does not see the clamp of the angular unit's main window base at the reference end. With
+bit 0 of the limit that the clamp compares against and loads inverted, all 12 runs still pass with
+the same figures, so a window that starts past the end of the main reference is either never issued
+or reads the same samples one entry off.
+
 During DC passes the lanes of the angular unit see the sum of the pass, not the running total.
 Those passes are never predicted from, so no run can tell the two apart.
 

@@ -1854,10 +1854,12 @@ module ipred_refbuild_build
         samples[row] |= {10{left_pick_column[bank][4]}} & store_data[bank][10 * row +: 10];
       end
     end
+    // The row index wraps with % 4, because Yosys's read_slang elaborates the
+    // size cast 2'(row + t) of the two loop indices wrongly here.
     for (int t = 0; t < 4; t++) begin
       left_arrive_data[t] = '0;
       for (int row = 0; row < 4; row++) begin
-        left_arrive_data[t] |= {10{left_pick_row[row]}} & samples[2'(row + t)];
+        left_arrive_data[t] |= {10{left_pick_row[row]}} & samples[(row + t) % 4];
       end
     end
   end

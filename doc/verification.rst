@@ -281,6 +281,13 @@ come from the mutant runs of the bench.
 Known weaknesses
 ----------------
 
+The bench simulates the RTL as Verilator reads it. The synthesized design comes from Yosys's
+read_slang, and only the mutant run plays the bench on the RTL as Yosys reads it, before its first
+mutant. That check once found the whole design failing every run while the bench passed: a 2-bit
+size cast of the sum of two loop indices, used as an index, was elaborated differently by the two
+readers. The index is now written with ``% 4``. A construct that the two readers take differently
+shows only in ``make test``, not in ``tb/run_bench.sh``.
+
 The ``backpressure`` run uses one seed in the bench. A sweep of seeds 1 to 45 on that run found a
 fault in the reference builder that seed 1 did not show (a producer whose flight entry is taken
 again before the replay left a build waiting for good, or let an angular job leave with stale

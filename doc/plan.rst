@@ -284,13 +284,15 @@ The core is a rectangle 1.5 wide to 1 tall, sized so that the synthesized cells 
 (7,300 + 20,228) / 0.52 = 52,900 um2, which is 282 x 188 um. The floorplan stage computes the
 outline from the synthesized netlist's own area in the same way.
 
-For the netlist of commit 64f0dbb the floorplan stage found 169,813 standard cells of
-25,423.7 um2 (after it removes the synthesis buffers) and 13 macros of 1,556.1 um2 each, 20,229.3
-um2. The core area is (25,423.7 + 20,229.3) / 0.52 = 87,794.2 um2. A 1.5:1 rectangle of that area
-is sqrt(87,794.2 x 1.5) = 362.9 um wide and 362.9 / 1.5 = 241.9 um tall, which the stage rounds
-to whole steps of the placement grid (0.432 um across, one 0.54 um row down) as 362.880 x 241.920
-um. The die adds 2.16 um on each side, 367.200 x 246.240 um. This outline is fixed in the
-limits at RTL freeze, which has not been declared yet.
+The outline is fixed at the RTL freeze, commit eec2afa. For its netlist the floorplan stage found
+173,224 standard cells of 26,398.0 um2 (after it removes the synthesis buffers) and 13 macros of
+1,556.1 um2 each, 20,229.3 um2. The core area is (26,398.0 + 20,229.3) / 0.52 = 89,667.8 um2. A
+1.5:1 rectangle of that area is sqrt(89,667.8 x 1.5) = 366.7 um wide and 366.7 / 1.5 = 244.5 um
+tall, which the stage rounds to whole steps of the placement grid (0.432 um across, one 0.54 um row
+down) as 366.768 x 244.620 um, at 51.97% utilization. The die adds 2.16 um on each side, 371.088 x
+248.940 um. The locked limits hold no outline. The floorplan stage computes it from the
+netlist as above, and the project's floorplan check holds the utilization at the floorplan between
+50% and 54%.
 
 Data enters in the west and leaves in the east, so the macros sit along the south and the two side
 edges and the logic takes the centre and the north.

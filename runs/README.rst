@@ -144,10 +144,19 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - 196,812 cells, 56%, core 362.9 x 241.9 um
    * - r15 first full pass from a clean checkout (``r15_first_full_pass.rst``)
      - 8b56f11 (RTL of 982a175)
-     - global route (30 iterations), then in its repairs; no verdict yet
+     - global route (30 iterations), stopped in its repairs; no verdict
      - -508 placed, -471 after the tree
      - -1,961 placed, -2,465 after the tree
      - -88.6 after the tree (13,470 hold buffers)
      - 190 after 30 iterations
      - not run
      - 199,156 cells placed, 56%, 59% after the tree, core 363.7 x 242.5 um
+   * - r16 placement after the third timing round (``r16_third_timing_round.rst``)
+     - 79bde1f
+     - placement
+     - -207
+     - -482
+     - -9.5 (placement, SS)
+     - not run
+     - not run
+     - 200,077 cells, 56%, core 366.3 x 244.1 um

@@ -120,10 +120,13 @@ line-buffer channels (x 120 to 160 um and 200 to 240 um) and the gap between the
 174 congested cells are horizontal, where only M6 crosses a macro. Against 14,539 on the old
 floorplan (r13) this is small, and the detailed router is expected to clear it.
 
-State at the time of this record
---------------------------------
+Where the pass stopped
+----------------------
 
 The global route stage had been in its repair_design on global-route parasitics for an hour, on
-about one core, without printing a further line; its timing, the second full route, detailed routing, the ECO, the GDS, the views and the sign-off have not run yet, so
-this pass has reached no verdict. The stages save their databases, so the pass continues from the
-last saved stage in its build folder.
+about one core, without printing a further line, when the pass was stopped at 01:05, three hours
+into the stage. The stage saves its database only at its end, so no ``6_1_grt.odb`` exists, and its
+timing, the second full route, detailed routing, the ECO, the GDS, the views and the sign-off have
+not run: this pass reached no verdict. The RTL was frozen at a later commit (r16), and the next
+full pass runs on that. The repair after the route is the next thing to look at in the flow: at
+about 213,000 nets it ran far longer than the route itself.

@@ -8,72 +8,73 @@ SystemVerilog and implemented in ASAP7 with OpenROAD and Yosys for a 943 ps core
 `fakeram7_64x256` macros of the new memory release.
 
 **Status: not signed off.** Every unit is at full size, and the twelve bench runs match the
-reference model. The design is 186,613 cells after synthesis, far above the plan, and its placed
-timing misses the 943 ps clock by 568 ps (run r14), so routing, GDS and the whole sign-off run have
-not been made. RTL freeze has not been declared. The level is flat, so its timing, once measured,
-is already flat timing.
+reference model. **RTL freeze: commit eec2afa.** The RTL is frozen after three rounds of work on
+the placed timing, which took the worst setup slack from -1,432 ps to -207 ps (run r16) against the
+-47 ps that placement must reach. The design is 189,247 cells after synthesis, far above the plan.
+The first full pass from a clean checkout (r15, on the RTL before the third round) built the clock
+tree and ended its global route at 190 overflow, and was stopped in the repairs after the route, so
+no detailed route, GDS or sign-off verdict exists yet. A full pass of the frozen RTL has been
+started. The level is flat, so its timing, once measured, is already flat timing.
 
 ![placement of the full netlist](runs/layout.png)
 
-Detailed placement of the netlist of commit 79d93be (run r14, before the line-buffer regrouping of
-r12): the residual buffers at the west end, the eight line-buffer macros along the south edge, and
-the CCLM and neighbour-store stack at the east end.
+Detailed placement of the netlist of commit 79bde1f (run r16): the residual buffers at the west
+end, the eight line-buffer macros in two rows along the south edge around their two channels, and
+the neighbour-store and CCLM stack at the east end.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Function | every output beat equal to the reference model | 12 of 12 bench runs pass | `make test` in CI, commit 982a175 |
-| Sustained rate, workload | at least 2.82 samples per cycle | 3.61 | bench, commit 982a175 |
-| Dependent 4x4 loop | at most 8 cycles | 7.00 for intra blocks; 8.01 for MIP blocks with the MIP unit at its 2-cycle limit (missed by 0.01; 10.61 before the MIP loop work) | bench, commit 982a175 |
-| All-4x4 intra segment | (plan: 3.2 samples per cycle) | 1.58 | bench, commit 982a175 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `make test` in CI, commit 982a175 |
-| Coverage | 90% of lines and of branches | 99.93% and 99.26% | `make test` in CI, commit 982a175 |
-| Planned size | about 50,000 placed cells (150,000 in the size check) | 186,613 cells synthesized, 29,715 flops; 196,812 placed (missed) | r14, commit 79d93be |
+| Function | every output beat equal to the reference model | 12 of 12 bench runs pass | `make test`, commit eec2afa |
+| Sustained rate, workload | at least 2.82 samples per cycle | 3.613 | bench, commit eec2afa |
+| Dependent 4x4 loop | at most 8 cycles | 7.00 for intra blocks; 7.88 for MIP blocks with the MIP unit at its 2-cycle limit | bench, commit eec2afa |
+| All-4x4 intra segment | (plan: 3.2 samples per cycle) | 1.594 | bench, commit eec2afa |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `make test`, commit eec2afa |
+| Coverage | 90% of lines and of branches | 99.90% and 99.03% | `make test`, commit eec2afa |
+| Planned size | about 50,000 placed cells (150,000 in the size check) | 189,247 cells synthesized, 31,304 flops; 200,077 placed (missed) | eec2afa; r16 |
 | `LANES` | 8 or 16, nearest 50,000 cells | 8 | r01 |
 | Picture width | 8,192 luma columns | 6,144 (requirement conflict) | doc/plan.rst, Memories |
-| Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -568 ps after placement and bounded repair (missed); -1,432 ps before the timing work | r14, commit 79d93be; r09 |
-| Clock tree | macros at least 35 ps early at FF | 49.7 to 86.1 ps early; register latency 516 ps at SS; hold -104 ps after repair | r10, netlist of 0ac125e |
-| Routing | global route without overflow | not converged (r13); a trial on the regrouped line buffers ends at 946 overflow | r13, r12 |
-| Utilization | 52% of a 1.5:1 core | 52.00% at the floorplan, core 362.9 x 241.9 um; 56% after repair | r14 |
-| Static IR drop | at most 2% per rail | VDD 1.41%, VSS 1.50%, the flow's estimate at placement; not yet measured by the sign-off | r14 |
+| Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -207 ps after placement and bounded repair (missed after three rounds); -508 ps in r15, -1,432 ps in r09 | r16, commit 79bde1f |
+| Clock tree | macros at least 35 ps early at FF | 49 to 76 ps early; register latency 493 ps at SS, skew 139 ps; hold -88.6 ps after repair | r15, commit 8b56f11 |
+| Routing | global route without overflow | 190 overflow after 30 iterations, no detailed route yet | r15 |
+| Utilization | 52% of a 1.5:1 core | 51.97% at the floorplan, core 366.8 x 244.6 um; 56% after repair | eec2afa; r16 |
+| Static IR drop | at most 2% per rail | VDD 1.15%, VSS 1.11%, the flow's estimate at placement; not yet measured by the sign-off | r16 |
 | Withdrawn 256x256 macro | none instanced | none | `make check-withdrawn` |
-| Reserved M7 tracks | no block routing on every third track | 1,913 tracks blocked at the floorplan; no routing yet | r14 |
-| SLVT share | at most 32% of cells | 1.9% (3,710 of 196,812 placed cells) | r14 |
+| Reserved M7 tracks | no block routing on every third track | 1,917 tracks blocked at the floorplan; no detailed routing yet | r15 |
+| SLVT share | at most 32% of cells | 2.2% (4,412 of 200,077 placed cells) | r16 |
 | Scan shift | a pattern through every chain | 9 chains pass on the clock-tree database of r10; not yet on a final netlist | r10 |
 | Four-state reset | no control output unknown after reset | passes on RTL and on the synthesized netlist | CI |
 
-Each figure names the run or commit that made it; the records are in `runs/`. The placement of
-r14 has the RTL of the timing work (merge 64f0dbb). Commit 982a175 adds the MIP loop work in the
-reference builder, which has not been placed yet, and the later commits change only documents.
+Each figure names the run or commit that made it; the records are in `runs/`. Commit 79bde1f
+(r16) differs from the freeze in one index expression, which Yosys read differently from
+Verilator (`runs/r16_third_timing_round.rst`); the frozen netlist has not been placed yet.
 
 ## What is open
 
 `signoff/pending` lists every sign-off item that is not met, with its figure. The largest are the
-timing, the size and the routing. The RTL timing work of r14 took placed timing from -1,432 ps to
--568 ps: decoded selects and enables are now computed a cycle early, high-fanout registers are
-copied per group of loads, and readies no longer gate wide enables. About 11,800 endpoints still
-fail. The worst are in the reference builder's build array, whose run bypass and idle flags reach
-all 264 entry enables, in the neighbour stores' write queues, and in the P0 stage of the angular
-unit. Synthesis gives 186,613 cells against the 150,000 that the size check allows and the 50,000
-that the requirements plan. The reference builder with its stores, the angular unit and CCLM
-would each need another architecture step.
+timing, the size and the routing. The third round of RTL work registered decoded selects and
+enables a cycle early in the build array, the stores' write queues, the angular window and CCLM,
+and took placed timing from -508 to -207 ps. The worst paths left are register fanouts that cross
+the block, such as the region walk's beat register, whose loads sit 400 ps of repeaters away, the
+build array, the angular unit and the reconstruction stage. The -47 ps target for placement is
+missed after three rounds and stays listed with that figure. Synthesis gives 189,247 cells against
+the 150,000 that the size check allows and the 50,000 that the requirements plan.
 
-The first pass beyond placement (r13) built the clock tree and stopped in global routing, which
-did not converge over the line buffers. The clock gates are now split by location before the tree
-(r10), which took the register latency at SS from 780 to 516 ps and the hold buffers from 16,413
-to 13,141, and the line-buffer banks are grouped by channel with a wire-only gap between the rows
-(r12), which brought a trial global route from 9,457 to 946 overflow. Neither has run through the
-stages after them, so routing, timing at both corners, power, DRC, LVS, the GDS and the hand-off
-views are still to come. The timing with a wire on every reserved M7 track (`make coupling`, also
-run by `make signoff` and used by `make views`) is built but has not run on a routed block yet.
+The first full pass (r15) shows the back end's state. The clock tree met the macro offset of R10
+(49 to 76 ps at FF) with 13,470 hold buffers and left -88.6 ps of hold on scan inputs. Global
+routing ended at 190 overflow, against 14,539 on the old floorplan, mostly on M6 where wires cross
+the east macro stack and the line-buffer channels. The repair that follows the global route ran
+for more than an hour on about one core without progress, and the pass was stopped there, so
+detailed routing, timing at both corners, power, DRC, LVS, the GDS, the hand-off views and the
+timing with a wire on every reserved M7 track (`make coupling`) are still to come. The routing
+stages now go on past overflow and router violations and leave the judgement to the sign-off, so
+that a pass reaches a verdict however dirty it is.
 
-Also open: the dependent loop of MIP blocks (8.01 cycles against 8 with the bench's MIP unit at the
-latest edge that the integration notes allow; the boundary now loads from the array's next state,
-which took the loop from 10 cycles to X + 5), the all-4x4 segment at 1.58 samples per cycle
-against the plan's 3.2 (R16 in the design review), and the line buffer, which holds 6,144 columns
-instead of 8,192, a conflict in the requirement that stays open. The locked limits plan 100,000
-cells while the requirement plans about 50,000.
+Also open: the all-4x4 segment at 1.594 samples per cycle against the plan's 3.2 (R16 in the design
+review), and the line buffer, which holds 6,144 columns instead of 8,192, a conflict in the
+requirement that stays open. The locked limits plan 100,000 cells while the requirement plans
+about 50,000.
 
 ## Layout of the repository
 

@@ -232,10 +232,10 @@ and the recon beats go wrong.
 Mutants without a test
 ----------------------
 
-Five mutants of the current draw change no output for any input we found, and a sixth is left
-from an earlier draw. Four of them change only power or timing, one changes a value that no
-lane uses, and the last needs a timing that no case we made produces. The timing figures below
-come from the mutant runs of the bench.
+Nine mutants of the current and earlier draws change no output for any input we found. Five of
+them change only power or timing, two change a value only while nothing reads it, one changes a
+value that no lane uses, and the last needs a timing that no case we made produces. The timing
+figures and counts below come from the mutant runs of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +271,30 @@ come from the mutant runs of the bench.
        and their sample is dropped. The side index of a lane with a weight is bounded by VVC's
        PDPC scale, so it stays within the 2W or 2H side reference. All runs give the same cycles
        and beats.
+   * - bit 0 of the bottom in ``flight_left_end`` of ``ipred_refbuild`` stuck at 0
+     - The watched end of a pending producer on the left line then moves up by one entry when the
+       bottom is odd. The bottom is odd only for a one-row ISP subpartition at an even row, or at
+       the end of the left line of a one-row subpartition at an even row, whose refH is the CU
+       height plus one. The left chain reads the watch only to fill the entries after a
+       producer's last one. Below such a subpartition lies the next one of its CU, which is
+       decoded before any block that reads the line, and nothing follows the line's own end, so
+       the moved watch is never read. In the runs, two builds (in ``angular``) latch a moved end,
+       their left chains never fill from the watch, and every beat is the same.
+   * - ``hold_row`` stuck at 1 as the load of ``hold_address`` in ``ipred_cclm_downsample``
+     - The hold address then follows stage 4 in every cycle. The hold entry leaves in the cycle
+       after its close unless a result entry leaves in that cycle, and only a wait lets the
+       address change. A straddling row comes only from an 8-wide luma TU at x = 4 mod 8, the
+       middle part of a vertical TT split of a 16-wide CU. Within that part the beat after a close
+       is an even luma row, which gives no result. The next luma TU is in the right 4-wide part.
+       Its first 4x2 or 1x8 beat gives no result either. A 2x8 subpartition at y = 4 mod 8 does
+       give one, but it reads the straddling TU's last row, so it is written back several cycles
+       later. The runs send 45 hold entries, none of them after a wait.
+   * - ``setup_corner`` stuck at 1 as the load of ``running_luma`` in ``ipred_refbuild_build``
+     - The flag then copies the job's component in every cycle. The job register loads only when
+       a build starts, and the setup cycle always follows. A restart never falls in the start
+       cycle, because it clears the build's finish a cycle ahead. The copy taken in the start
+       cycle is still the old job's, and from the setup cycle on both flags agree. Only power
+       changes, and the runs show no cycle with a different flag.
    * - bit 5 of the first entry stuck at 1 in the setup-cycle hit of ``left_watch_known``
        (earlier draw)
      - It shows only when a left bypass write lands in the very cycle a build is set up, 32

@@ -305,6 +305,10 @@ figures and counts below come from the mutant runs of the bench.
 Known weaknesses
 ----------------
 
+The CCLM downsampler's hold path gets little stimulus: 45 hold entries over all runs, none of
+which waits behind a result entry, a case that may not be reachable at all. Odd ends of the left
+line of a one-row ISP producer occur twice, both in ``angular``.
+
 The bench simulates the RTL as Verilator reads it. The synthesized design comes from Yosys's
 read_slang, and only the mutant run plays the bench on the RTL as Yosys reads it, before its first
 mutant. That check once found the whole design failing every run while the bench passed: a 2-bit

@@ -124,7 +124,7 @@ Where the pass stopped
 ----------------------
 
 The global route stage had been in its repair_design on global-route parasitics for an hour, on
-about one core, without printing a further line, when the pass was stopped at 01:05, three hours
+about one core, without printing a further line, when the pass was stopped, three hours
 into the stage. The stage saves its database only at its end, so no ``6_1_grt.odb`` exists, and its
 timing, the second full route, detailed routing, the ECO, the GDS, the views and the sign-off have
 not run: this pass reached no verdict. The RTL was frozen at a later commit (r16), and the next

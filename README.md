@@ -115,5 +115,6 @@ reset, clock reports, timing with the reserved tracks filled); it takes hours an
 its end yet. The scan shift through every chain (`make check-scan-shift`, about 11 minutes) runs
 outside CI. For RTL timing work, `scripts/unit_timing.sh MODULE` places one unit alone and reports
 its paths after buffering; it only ranks versions of a unit, and paths between units are not seen.
-`.ci/run` passed on a fresh clone of commit 982a175 with an empty HOME in 2,200 s; the floorplan
-check there saw the regrouped line buffers at 52.05%.
+`.ci/run` passed on a fresh clone of commit 87f6793 (the RTL freeze with its documents) with an
+empty HOME in 2,616 s; the floorplan check there saw the frozen netlist at 51.97%. The later
+commits change documents only.

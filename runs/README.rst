@@ -160,3 +160,12 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - not run
      - not run
      - 200,077 cells, 56%, core 366.3 x 244.1 um
+   * - r17 full pass of the frozen RTL (``r17_frozen_pass.rst``)
+     - eec2afa
+     - placement, then in the clock tree
+     - -208
+     - -421
+     - -9.1 (placement, SS)
+     - not run yet
+     - not run yet
+     - 201,516 cells, 56%, core 366.8 x 244.6 um

@@ -108,12 +108,11 @@ arriving samples. In isolation, ``samples[2'(row + t)]`` with two loop indices g
 in the two readings, and ``samples[(row + t) % 4]`` gave the same. Commit eec2afa makes that change.
 The netlist of r16 therefore reads that multiplexer wrongly, and it differs from the frozen
 netlist there alone. r15's RTL predates the build array's change. The frozen netlist has 189,247
-cells, 1,243 more than r16's, so the wrong reading had also dropped logic; the timing of the
-frozen netlist has not been placed yet.
+cells, 1,243 more than r16's, so the wrong reading had also dropped logic. Its placement (r17)
+gave -208 ps and -421 ns.
 
 Not run
 -------
 
 The clock tree, routing and sign-off of this commit were not run. The pass on the frozen RTL
-(commit eec2afa) was started from a clean checkout and had reached the power grid stage when this
-record was written. No bench was run on the synthesized netlist.
+(commit eec2afa), run r17, placed it at -208 ps. No bench was run on the synthesized netlist.

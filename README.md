@@ -9,16 +9,16 @@ SystemVerilog and implemented in ASAP7 with OpenROAD and Yosys for a 943 ps core
 
 **Status: not signed off.** Every unit is at full size, and the twelve bench runs match the
 reference model. **RTL freeze: commit eec2afa.** The RTL is frozen after three rounds of work on
-the placed timing, which took the worst setup slack from -1,432 ps to -207 ps (run r16) against the
--47 ps that placement must reach. The design is 189,247 cells after synthesis, far above the plan.
+the placed timing, which took the worst setup slack from -1,432 ps to -208 ps (run r17, the frozen
+netlist) against the -47 ps that placement must reach. The design is 189,247 cells after synthesis, far above the plan.
 The first full pass from a clean checkout (r15, on the RTL before the third round) built the clock
 tree and ended its global route at 190 overflow, and was stopped in the repairs after the route, so
 no detailed route, GDS or sign-off verdict exists yet. A full pass of the frozen RTL has been
-started. The level is flat, so its timing, once measured, is already flat timing.
+started (r17) and has passed placement. The level is flat, so its timing, once measured, is already flat timing.
 
 ![placement of the full netlist](runs/layout.png)
 
-Detailed placement of the netlist of commit 79bde1f (run r16): the residual buffers at the west
+Detailed placement of the frozen netlist, commit eec2afa (run r17): the residual buffers at the west
 end, the eight line-buffer macros in two rows along the south edge around their two channels, and
 the neighbour-store and CCLM stack at the east end.
 
@@ -32,30 +32,30 @@ the neighbour-store and CCLM stack at the east end.
 | All-4x4 intra segment | (plan: 3.2 samples per cycle) | 1.594 | bench, commit eec2afa |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `make test`, commit eec2afa |
 | Coverage | 90% of lines and of branches | 99.90% and 99.03% | `make test`, commit eec2afa |
-| Planned size | about 50,000 placed cells (150,000 in the size check) | 189,247 cells synthesized, 31,304 flops; 200,077 placed (missed) | eec2afa; r16 |
+| Planned size | about 50,000 placed cells (150,000 in the size check) | 189,247 cells synthesized, 31,304 flops; 201,516 placed (missed) | r17, commit eec2afa |
 | `LANES` | 8 or 16, nearest 50,000 cells | 8 | r01 |
 | Picture width | 8,192 luma columns | 6,144 (requirement conflict) | doc/plan.rst, Memories |
-| Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -207 ps after placement and bounded repair (missed after three rounds); -508 ps in r15, -1,432 ps in r09 | r16, commit 79bde1f |
+| Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -208 ps after placement and bounded repair, TNS -421 ns (missed after three rounds); -508 ps in r15, -1,432 ps in r09 | r17, commit eec2afa |
 | Clock tree | macros at least 35 ps early at FF | 49 to 76 ps early; register latency 493 ps at SS, skew 139 ps; hold -88.6 ps after repair | r15, commit 8b56f11 |
 | Routing | global route without overflow | 190 overflow after 30 iterations, no detailed route yet | r15 |
-| Utilization | 52% of a 1.5:1 core | 51.97% at the floorplan, core 366.8 x 244.6 um; 56% after repair | eec2afa; r16 |
-| Static IR drop | at most 2% per rail | VDD 1.15%, VSS 1.11%, the flow's estimate at placement; not yet measured by the sign-off | r16 |
+| Utilization | 52% of a 1.5:1 core | 51.97% at the floorplan, core 366.8 x 244.6 um; 56% after repair | r17, commit eec2afa |
+| Static IR drop | at most 2% per rail | VDD 1.21%, VSS 0.96%, the flow's estimate at placement; not yet measured by the sign-off | r17 |
 | Withdrawn 256x256 macro | none instanced | none | `make check-withdrawn` |
 | Reserved M7 tracks | no block routing on every third track | 1,917 tracks blocked at the floorplan; no detailed routing yet | r15 |
-| SLVT share | at most 32% of cells | 2.2% (4,412 of 200,077 placed cells) | r16 |
+| SLVT share | at most 32% of cells | 2.3% (4,672 of 201,516 placed cells) | r17 |
 | Scan shift | a pattern through every chain | 9 chains pass on the clock-tree database of r10; not yet on a final netlist | r10 |
 | Four-state reset | no control output unknown after reset | passes on RTL and on the synthesized netlist | CI |
 
 Each figure names the run or commit that made it; the records are in `runs/`. Commit 79bde1f
 (r16) differs from the freeze in one index expression, which Yosys read differently from
-Verilator (`runs/r16_third_timing_round.rst`); the frozen netlist has not been placed yet.
+Verilator (`runs/r16_third_timing_round.rst`).
 
 ## What is open
 
 `signoff/pending` lists every sign-off item that is not met, with its figure. The largest are the
 timing, the size and the routing. The third round of RTL work registered decoded selects and
 enables a cycle early in the build array, the stores' write queues, the angular window and CCLM,
-and took placed timing from -508 to -207 ps. The worst paths left are register fanouts that cross
+and took placed timing from -508 to -208 ps (r17). The worst paths left are register fanouts that cross
 the block, such as the region walk's beat register, whose loads sit 400 ps of repeaters away, the
 build array, the angular unit and the reconstruction stage. The -47 ps target for placement is
 missed after three rounds and stays listed with that figure. Synthesis gives 189,247 cells against

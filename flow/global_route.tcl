@@ -60,33 +60,14 @@ file delete $report_dir/route_overflow.txt
 pin_access
 route_global route_global.rpt -congestion_report_file $report_dir/route_congestion.rpt
 
-# repair against global-route parasitics, each round legalised and rerouted incrementally
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
+# Timing after global route is only reported. The repairs run in the clock tree stage and
+# again in the ECO on extracted parasitics, because repair_design on global-route parasitics of
+# the congested block ran over an hour without progress, and each repair here costs a second
+# full global route to learn the overflow it leaves.
 estimate_parasitics -global_routing
 report_tns > $report_dir/route_global_timing.rpt
 report_wns >> $report_dir/route_global_timing.rpt
-set repair_endpoints_pct 2
-set repair_iterations 300
-repair_timing -setup -setup_margin 0 -repair_tns $repair_endpoints_pct -max_iterations $repair_iterations \
-  -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-estimate_parasitics -global_routing
-report_tns >> $report_dir/route_global_timing.rpt
-report_wns >> $report_dir/route_global_timing.rpt
 report_worst_slack -min >> $report_dir/route_global_timing.rpt
-
-# The repairs reroute incrementally, which reports no overflow, so the whole design is routed
-# once more and must again come out without overflow.
-route_global route_global_final.rpt
 
 # ASAP7's technology LEF has no antenna rules and the kit has no diode, so a
 # violation here means the rules changed and the stage stops.

@@ -314,7 +314,7 @@ class BlockModel:
                     self.store[cidx][y0 + dy + y][x0 + dx + x] = recon[y][x]
                     self.written[cidx][y0 + dy + y][x0 + dx + x] = 1
             self._emit(cidx, unit.x + dx, unit.y + dy, recon)
-        self.tus_done += 1
+            self.tus_done += 1
 
     def _effective_reference_line(self, unit, isp):
         """Line 1 or 3 only for a luma intra TU, angular or DC, without ISP, below its CTU's top edge."""

@@ -446,6 +446,15 @@ def test_commit_register():
     assert model.read_register(bm.ADDRESS_COMMIT) == 0 and model.read_register(bm.ADDRESS_PICTURE_SIZE) == 0
 
 
+def test_tu_count_counts_isp_subpartitions():
+    descriptors = [1 << 60, 2 << 60, _tu(0, 0, 0, 4, 4, mode=vi.MODE_DC) | (vi.ISP_HORIZONTAL << 29),
+                   _tu(0, 16, 0, 3, 2, mode=vi.MODE_DC) | (vi.ISP_VERTICAL << 29), _tu(0, 24, 0, 3, 2, mode=vi.MODE_DC),
+                   _tu(1, 0, 0, 3, 3, mode=vi.MODE_DC) | (vi.ISP_HORIZONTAL << 29), 4 << 60]
+    model = bm.BlockModel()
+    model.run(descriptors, [], None, _picture_writes(32, 32, 0))
+    assert model.read_register(bm.ADDRESS_TU_COUNT) == 4 + 2 + 1 + 1
+
+
 def test_inverse_scale_addresses_unused():
     model = bm.BlockModel()
     for i in range(16):
@@ -480,3 +489,10 @@ def test_recon_luma_stays_mapped():
     assert samples == list(range(512, 528))
     inverse = [vi.lmcs_inverse(value, tables) for value in samples]
     assert len(set(inverse)) < len(samples)
+
+
+if __name__ == "__main__":
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            test()
+            print("passed", name)

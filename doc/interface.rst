@@ -1,5 +1,5 @@
 Interface of ipred
-=================
+==================
 
 ``ipred`` predicts and reconstructs the intra blocks of a VVC Main 10 picture and reconstructs
 inter, block-copy and MIP blocks from predictions made outside. It takes TU descriptors from the
@@ -111,7 +111,7 @@ taken and ignored.
      - One transform unit of one colour component, to be predicted and reconstructed.
    * - END
      - 4
-     - The picture ends. ``STATUS.pictures_done`` counts up once every TU of the picture has left on ``recon``. A picture may be empty (PICTURE then END).
+     - The picture ends. ``STATUS.pictures_done`` counts up once the picture's last beat has transferred on ``recon``. A picture may be empty (PICTURE then END).
 
 CTU descriptor fields:
 
@@ -142,7 +142,9 @@ CTU descriptor fields:
 
 The block itself marks every sample outside the picture as unavailable, so the flags need not
 repeat the picture edges. CTUs of a picture come in raster order. A stream may leave CTUs out
-(a picture segment, as in testing), and the flags of a CTU next to one left out are then zero.
+(a picture segment, as in testing), and a CTU's flag for a neighbour that the stream left out is
+zero. Below and to the right of a left-out CTU, a CTU must not have both its left and its above
+flag set, because CCLM would then read the corner luma of the left-out CTU.
 
 TU descriptor fields:
 
@@ -198,7 +200,8 @@ Residuals and external predictions
 A coded TU or subpartition of W x H samples brings W*H/16 residual beats in raster order:
 residual ``i`` of beat ``k`` is the sample at index ``n = 16*k + i``, at column ``n mod W`` and row
 ``n / W``. An uncoded one brings none and its residual is zero. Residuals may arrive at any time
-before they are needed. The residual buffer holds 128 beats.
+before they are needed. They may also follow their TU's descriptor, and the block then waits for
+them. The residual buffer holds 128 beats.
 
 A TU whose source is MIP, inter or block copy brings W*H/8 prediction beats on ``xpred``, in raster
 order, sample ``i`` of beat ``k`` at index ``n = 8*k + i``. Inter predictions of luma are in the original
@@ -251,11 +254,12 @@ never mapped.
 Registers
 ---------
 
-All registers are 32 bits wide and word aligned. Unused bits and unused addresses read zero, and
-writes to them, or to a read-only register, are ignored. A transfer is taken when ``ahb_hsel``,
-``ahb_hready`` and a NONSEQ or SEQ ``ahb_htrans`` meet in its address phase. Every access completes
-without wait states and with an OKAY response. ``STATUS``, ``TU_COUNT`` and ``ACTIVE_SIZE`` come
-from the core and read zero after a core reset.
+All registers are 32 bits wide and word aligned. Transfers are 32 bits wide. ``ahb_hsize`` is
+ignored, so a byte or halfword write writes the whole register from ``ahb_hwdata``. Unused bits
+and unused addresses read zero, and writes to them, or to a read-only register, are ignored. A
+transfer is taken when ``ahb_hsel``, ``ahb_hready`` and a NONSEQ or SEQ ``ahb_htrans`` meet in its
+address phase. Every access completes without wait states and with an OKAY response. ``STATUS``,
+``TU_COUNT`` and ``ACTIVE_SIZE`` come from the core and read zero after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +293,7 @@ from the core and read zero after a core reset.
      - ``STATUS``
      - RO
      - 0
-     - [0] picture in progress; [31:16] pictures completed since core reset
+     - [0] picture in progress, set when the core copies the picture's configuration and cleared when ``pictures_done`` counts the picture; [31:16] ``pictures_done``, pictures completed since core reset
    * - 0x014
      - ``TU_COUNT``
      - RO
@@ -327,14 +331,16 @@ Configuration at a picture start
 --------------------------------
 
 The driver writes the configuration registers of a picture and then writes 1 to ``COMMIT``. A
-picture starts when the core takes a PICTURE descriptor. After it the descriptor port takes
-nothing until the core holds the new configuration. The core asks for it through a four-phase
-handshake once every TU of the previous picture has left on ``recon``, because the forward mapping
-and the chroma residual scaling of those TUs still read the old tables. The fabric side answers on
-the first ``fabric_clk`` edge that sees the request while ``COMMIT`` reads 1. On that edge it
-copies every RW register into a shadow and clears ``COMMIT``, holds the shadow until the core has
-acknowledged, and the core copies the shadow. So a picture never starts with a configuration that
-was not committed, and a PICTURE descriptor that arrives before the commit waits for it.
+picture starts when the core takes a PICTURE descriptor. After it the descriptor port takes nothing
+until the core holds the new configuration. The core asks for it through a four-phase handshake once
+the last beat of the previous picture has been reconstructed, because the forward mapping and the
+chroma residual scaling of that picture read the old tables until then. Up to two of its beats may
+still wait in the output buffer on ``recon``. They are final, and no table is read for them again.
+The fabric side answers on the first ``fabric_clk`` edge that sees the request while ``COMMIT``
+reads 1. On that edge it copies every RW register into a shadow and clears ``COMMIT``, holds the
+shadow until the core has acknowledged, and the core copies the shadow. So a picture never starts
+with a configuration that was not committed, and a PICTURE descriptor that arrives before the commit
+waits for it.
 
 ``COMMIT`` reading 0 again tells the driver that its configuration has been taken, and from then on
 it may write the next picture's registers while the current picture is decoded. Registers should
@@ -344,8 +350,8 @@ each register, never a mix of bits. A write during a picture changes only later 
 ``ACTIVE_SIZE`` shows the copy that the core uses, returned through the status path.
 
 Status (``STATUS``, ``TU_COUNT``, ``ACTIVE_SIZE``) is copied from the core to the fabric side by a
-second handshake that repeats while both sides are out of reset, so a read returns a value that is
-a few cycles old but never torn.
+second handshake that repeats while both sides are out of reset. A read then returns a value that
+is at most 16 ``fabric_clk`` cycles old and never torn.
 
 Resets
 ------
@@ -362,11 +368,13 @@ needs another write of 1 to ``COMMIT``.
 
 ``fabric_rst_n`` low resets the registers to their reset values, clears ``COMMIT`` and resets the
 fabric side of the status handshake. A configuration copy that the fabric side had already answered
-completes with the shadow it loaded, because the answer is held until the core withdraws its request. During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY. The core keeps its configuration copy and goes on with the current picture. The next picture
-start waits until the driver has written the configuration again and committed it, so reset values
-are never copied unless the driver commits them. An access in the first ``fabric_clk`` cycle
-after the release is taken.
+completes with the shadow it loaded, because the answer is held until the core withdraws its
+request. During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core keeps its
+configuration copy and goes on with the current picture, and reset values are never copied unless
+the driver commits them. After a fabric reset the driver writes the registers and commits again.
+That commit serves the next picture start that has not taken a copy, which is the picture after
+the waiting one if the fabric side had answered it before the reset. An access in the first
+``fabric_clk`` cycle after the release is taken.
 
 When requests meet
 ------------------
@@ -384,12 +392,12 @@ When requests meet
      - no effect; one copy is taken
    * - Fabric reset while ``COMMIT`` reads 1
      - the commit is lost; the next picture start waits for a new one
-   * - ``COMMIT`` written within about three ``fabric_clk`` cycles after a core reset abandoned an open request
-     - the stale request can take that commit, and the restarted picture then waits for another one; write ``COMMIT`` only after the core reset has ended
+   * - ``COMMIT`` written soon after a core reset that abandoned an open request
+     - the abandoned request stays visible to the fabric side for up to three ``fabric_clk`` edges after the first ``core_clk`` edge of the reset, however short the reset is, and a commit it takes is lost (``COMMIT`` reads 0 and the restarted picture waits for another commit). Write ``COMMIT`` only after the core reset has ended and at least four ``fabric_clk`` cycles after the first ``core_clk`` edge that follows the fall of ``core_rst_n`` (with ``core_clk`` stopped through the reset, that edge comes after the release).
    * - AHB write then read of the same register in consecutive transfers
      - the read returns the new value
    * - Residual beats arriving ahead of their TU
-     - buffered, in order, up to 128 beats; ``resid_ready`` falls when the buffer is full
+     - buffered in order; ``resid_ready`` falls once at least 128 beats wait
    * - External prediction beats arriving ahead of their TU
      - held in the input register until the TU is reached; the order between ``xpred`` and the other streams is free
    * - ``recon`` or ``bound`` held not ready

@@ -20,6 +20,9 @@ The entropy decoder sends descriptors in decoding order and the inverse transfor
 in the same order. Residuals may run up to 128 beats ahead. The deblocking filter must accept
 ``recon`` beats at the rate they come, or the decoder slows down with it.
 
+The block sends every TU on ``recon`` without waiting for a later TU's predictions, so the
+block-copy unit may wait for any earlier ``recon`` beat before it sends a TU's predictions.
+
 With LMCS on, ``recon`` carries luma in the mapped domain. The block-copy unit keeps it as it
 comes, since block copy predicts in the mapped domain, and the deblocking filter's input applies
 the inverse mapping of H.266 clause 8.7.5.3 with its own table. The block has no inverse table.
@@ -40,10 +43,14 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``fabric_clk`` are asynchronous, and the block crosses between them only inside
-``ipred_cdc``. ``core_rst_n`` may be asserted at any time, also without a running clock. After it the
-senders must start again with a PICTURE descriptor. ``fabric_rst_n`` must be released synchronously
-to ``fabric_clk``. In scan shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high,
-``core_rst_n`` is held high, and ``test_mode`` bypasses the reset synchronizer.
+``ipred_cdc``. ``core_rst_n`` may be asserted at any time, also without a running clock. After it
+the senders must start again with a PICTURE descriptor. The driver must write ``COMMIT`` only after
+the core reset has ended and at least four ``fabric_clk`` cycles after the first ``core_clk`` edge
+that follows the fall of ``core_rst_n`` (with ``core_clk`` stopped through the reset, that edge
+comes after the release), because until then the abandoned configuration request can take the
+commit. ``fabric_rst_n`` must be released synchronously to ``fabric_clk``. In scan shift both clocks
+run at 100 MHz, ``scan_en`` and ``test_mode`` are high, ``core_rst_n`` is held high, and
+``test_mode`` bypasses the reset synchronizer.
 
 Top-level routing
 -----------------

@@ -168,8 +168,12 @@ Peak rate is 8 samples per cycle. 8K at 60 frames per second is
 7680 x 4320 x 1.5 x 60 = 2.99 G samples per second, 2.82 samples per cycle at 1.06 GHz, and that is
 the goal. The worst intra picture, all 4x4 luma with 4x4 chroma, needs 24 cycles for four dependent
 luma blocks and 6 for the Cb and Cr pair in each 8x8 luma area: 96 samples in 30 cycles, 3.2 per
-cycle. At a 7-cycle loop it would be 96/35 = 2.74, so the loop is fixed at 6. Larger blocks run
-close to 8 samples per cycle.
+cycle. At a 7-cycle loop it would be 96/35 = 2.74, so the loop is fixed at 6.
+
+A TU sends a beat of 8 samples every cycle, but each 64x64 region starts a few hundred cycles after
+the last beat of the one before. Two 256x128 intra pictures with CTU 64, each CTU coded as one
+64x64 luma TU and two 32x32 chroma TUs, run at 5.13 samples per cycle when the bench's ``workload``
+run plays them in place of its own case (``+case_dir``).
 
 A MIP block leaves through ``bound`` and returns on ``xpred``, so its loop includes the MIP unit,
 which must return its first beat within 2 cycles of the last boundary beat. For a dependent 4x4

@@ -172,8 +172,8 @@ cycle. At a 7-cycle loop it would be 96/35 = 2.74, so the loop is fixed at 6.
 
 A TU sends a beat of 8 samples every cycle, but each 64x64 region starts a few hundred cycles after
 the last beat of the one before. Two 256x128 intra pictures with CTU 64, each CTU coded as one
-64x64 luma TU and two 32x32 chroma TUs, run at 5.13 samples per cycle when the bench's ``workload``
-run plays them in place of its own case (``+case_dir``).
+64x64 luma TU and two 32x32 chroma TUs, ran at 5.13 samples per cycle on commit 19b3406, played by
+the bench's ``workload`` run in place of its own case (``+case_dir``). That case is not kept.
 
 A MIP block leaves through ``bound`` and returns on ``xpred``, so its loop includes the MIP unit,
 which must return its first beat within 2 cycles of the last boundary beat. For a dependent 4x4

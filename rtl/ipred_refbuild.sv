@@ -716,6 +716,7 @@ module ipred_refbuild
   logic [FLIGHT-1:0] waiting;
   logic [FLIGHT-1:0] needed;
   logic [FLIGHT-1:0] needed_live;
+  logic [FLIGHT-1:0] restart_mask;
   logic [FLIGHT-1:0] start_mask;
   logic [3:0]        latched_valid;
   logic [3:0][2:0]   latched_flight;
@@ -729,7 +730,12 @@ module ipred_refbuild
 
   assign again = engine == ENGINE_WAIT && (needed_live & lost) == '0;
   assign build_start = again || (candidate_valid && !job_blocked && (engine == ENGINE_FREE || build_done));
-  assign start_mask = again ? needed_live : pending_mask;
+
+  // needed_live drops a free entry only in a cycle without a start, so a
+  // restart masks it with the flight. A new TU takes only a free entry, so
+  // an entry taken again in the restart's cycle is masked as well.
+  assign restart_mask = needed_live & flight_valid;
+  assign start_mask = again ? restart_mask : pending_mask;
 
   always_ff @(posedge clk) begin
     if (build_start) begin
@@ -741,7 +747,7 @@ module ipred_refbuild
       latched_valid <= pending_valid;
     end else if (again) begin
       for (int p = 0; p < 4; p++) begin
-        latched_valid[p] <= latched_valid[p] && needed_live[latched_flight[p]];
+        latched_valid[p] <= latched_valid[p] && restart_mask[latched_flight[p]];
       end
     end
     if (!build_start) begin
@@ -1337,6 +1343,8 @@ module ipred_refbuild
 
   assign retaken = flight_push ? FLIGHT'(1) << flight_tail : '0;
 
+  assert property (@(posedge clk) disable iff (rst) (retaken & flight_valid) == '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       broken <= 1'b0;
@@ -1344,7 +1352,7 @@ module ipred_refbuild
     end else begin
       took_over <= take_over && !(engine == ENGINE_RUN && !build_done);
       if (build_start) begin
-        broken <= again && (needed_live & (dropping | retaken)) != '0;
+        broken <= again && (restart_mask & dropping) != '0;
       end else if ((needed & (dropping | retaken)) != '0) begin
         broken <= 1'b1;
       end

@@ -1542,6 +1542,25 @@ module ipred_refbuild_build
 
   assign word_start = (cidx == 2'd2) ? 5'd12 : 5'd0;
 
+  // A walk from the lead starts lead_unit - 1 units on from the TU's first
+  // column, with six units to a luma word and three to a chroma word. The
+  // division is a multiply by 43 / 128, exact below 64.
+  logic [2:0]  lead_slot;
+  logic [5:0]  lead_units;
+  logic [11:0] lead_product;
+  logic [5:0]  lead_words;
+  logic [5:0]  lead_rest;
+  logic [13:0] lead_line;
+
+  always_comb begin
+    lead_slot = line_position[4:2] - word_start[4:2];
+    lead_units = {3'd0, lead_slot} + lead_unit - 6'd1;
+    lead_product = {6'd0, lead_units} * 12'd43;
+    lead_words = luma ? {2'd0, lead_product[11:8]} : {1'b0, lead_product[11:7]};
+    lead_rest = lead_units - (luma ? lead_words * 6'd6 : lead_words * 6'd3);
+    lead_line = {line_position[13], line_position[12:5] + {2'd0, lead_words}, word_start + {lead_rest[2:0], 2'b00}};
+  end
+
   always_ff @(posedge clk) begin
     if (setup_top) begin
       if (line_position[4:0] == word_start) begin
@@ -1554,7 +1573,7 @@ module ipred_refbuild_build
       top_unit <= top_unit_of(backfill ? lead_unit : 6'(corner_unused), setup_top_valid);
       top_issued <= 1'b0;
       top_backfilled <= 1'b0;
-      top_line <= line_position;
+      top_line <= backfill ? lead_line : line_position;
       top_line_loaded <= 1'b0;
       top_word_start <= word_start;
       top_word_end <= (cidx == 2'd1) ? 5'd12 : 5'd24;

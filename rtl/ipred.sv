@@ -91,6 +91,8 @@ module ipred #(
   logic       config_done;
   logic       tu_done;
   logic       picture_done;
+  logic       picture_sent;
+  logic       picture_leaving;
 
   ipred_regs u_regs (
     .clk         (fabric_clk),
@@ -123,6 +125,8 @@ module ipred #(
     .config_done          (config_done),
     .tu_done              (tu_done),
     .picture_done         (picture_done),
+    .picture_sent         (picture_sent),
+    .picture_leaving      (picture_leaving),
     .fabric_clk           (fabric_clk),
     .fabric_rst_n         (fabric_rst_n),
     .config_fabric        (config_fabric),
@@ -527,8 +531,12 @@ module ipred #(
     .recon_valid           (recon_core_valid),
     .recon_ready           (recon_core_ready),
     .recon_data            (recon_core_data),
+    .port_valid            (recon_valid),
+    .port_ready            (recon_ready),
     .tu_done               (tu_done),
-    .picture_done          (picture_done)
+    .picture_done          (picture_done),
+    .picture_sent          (picture_sent),
+    .picture_leaving       (picture_leaving)
   );
 
   // output streams, valid low from the moment the core reset asserts

@@ -36,6 +36,8 @@ module ipred_cdc
   output logic       config_done,
   input  logic       tu_done,
   input  logic       picture_done,
+  input  logic       picture_sent,
+  input  logic       picture_leaving,
 
   // fabric side
   input  logic       fabric_clk,
@@ -86,7 +88,8 @@ module ipred_cdc
 
   // A picture's configuration replaces the last one only after the last
   // picture has left reconstruction, whose forward mapping and chroma scaling
-  // still read it. The same flag is the status's picture in progress.
+  // still read it. Its last beats may still wait at the output port then, so
+  // the status's picture in progress also covers the picture being counted.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       config_request_core <= 1'b0;
@@ -198,7 +201,7 @@ module ipred_cdc
       pictures_done <= '0;
     end else begin
       tu_count <= tu_done;
-      pictures_done <= pictures_done + 16'(picture_done);
+      pictures_done <= pictures_done + 16'(picture_sent);
     end
   end
 
@@ -250,7 +253,7 @@ module ipred_cdc
   );
 
   always_ff @(posedge hold_clk) begin
-    status_hold.busy <= picture_open;
+    status_hold.busy <= picture_open || picture_leaving;
     status_hold.pictures_done <= pictures_done;
     status_hold.tus_done <= tus_done;
     status_hold.active_width <= config_core.width;

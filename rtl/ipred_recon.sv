@@ -60,9 +60,15 @@ module ipred_recon
   input  logic                 recon_ready,
   output logic [95:0]          recon_data,
 
+  // the output buffer's port
+  input  logic                 port_valid,
+  input  logic                 port_ready,
+
   // status
   output logic                 tu_done,
-  output logic                 picture_done
+  output logic                 picture_done,
+  output logic                 picture_sent,
+  output logic                 picture_leaving
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -247,6 +253,11 @@ module ipred_recon
   logic [2:0]         cclm_log2_height;
   logic               wb_valid;
   logic               wb_marker;
+
+  // picture count at the port
+  logic               port_taken;
+  logic [1:0]         port_beats;
+  logic [1:0]         end_beats;
 
   // TU queue
   assign tu_info_ready = (queue_write - queue_residual != 3'(QUEUE_DEPTH))
@@ -474,7 +485,7 @@ module ipred_recon
   assign advance = !wb_valid || wb_marker || recon_ready;
   assign sum_open = sum_pending && !sum_entry.picture_end && advance && !wb_held
                     && (!sum_entry.coded || scaled_count != 2'd0);
-  assign marker_issue = sum_pending && sum_entry.picture_end && advance && !wb_held;
+  assign marker_issue = sum_pending && sum_entry.picture_end && advance && !wb_held && !picture_leaving;
   assign sum_step = marker_issue || (sum_issue && sum_last);
 
   // The sum tracker's entry is kept in a register of its own, so that the
@@ -873,5 +884,35 @@ module ipred_recon
   assign recon_data = {writeback.cidx, writeback.y, writeback.x, writeback.samples};
   assign tu_done = wb_valid && !wb_marker && writeback.last && recon_ready;
   assign picture_done = wb_valid && wb_marker;
+
+  // Picture count at the port. The end marker passes the write-back register while up to two
+  // beats of its picture may still wait in the output buffer, so the count waits until they have
+  // left. An end marker is held in the sum stage until the picture before it has been counted.
+  // That holds back only an empty picture, since the output buffer holds two beats and every
+  // other picture has more.
+  assign port_taken = port_valid && port_ready;
+
+  // beats left after this edge, as none enters while the marker is in the write-back register
+  assign port_beats = {1'b0, port_valid} + {1'b0, !recon_ready} - {1'b0, port_taken};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_beats <= '0;
+      picture_sent <= 1'b0;
+      picture_leaving <= 1'b0;
+    end else begin
+      if (picture_done) begin
+        end_beats <= port_beats;
+      end else if (port_taken && end_beats != 2'd0) begin
+        end_beats <= end_beats - 2'd1;
+      end
+      picture_sent <= picture_done ? port_beats == 2'd0 : port_taken && end_beats == 2'd1;
+      if (marker_issue) begin
+        picture_leaving <= 1'b1;
+      end else if (picture_sent) begin
+        picture_leaving <= 1'b0;
+      end
+    end
+  end
 
 endmodule

@@ -77,6 +77,27 @@ module ipred #(
                   recon_reset, input_reset, cclm_reset, angular_reset, builder_reset, core_reset})
   );
 
+  // Fabric reset. It asserts on the second fabric_clk edge after fabric_rst_n falls, so that the
+  // configuration answer, its acknowledge and the shadow's gate never see it on different sides
+  // of one edge, and it releases with the port, which the system releases on fabric_clk, so that
+  // the access on the first edge after the release is taken. It acts only if held low for four
+  // edges. reset_sync serves with its reset inverted: its flops are cleared while fabric_rst_n is
+  // high, and in test mode its output follows the pin.
+  logic fabric_reset_request;
+  logic fabric_running;
+  logic fabric_reset;
+
+  assign fabric_reset_request = !fabric_rst_n;
+
+  reset_sync u_fabric_reset (
+    .clk        (fabric_clk),
+    .rst_n      (fabric_reset_request),
+    .test_mode  (test_mode),
+    .core_reset (fabric_running)
+  );
+
+  assign fabric_reset = !fabric_running;
+
   // configuration and status
   config_t    config_fabric;
   config_t    config_core;
@@ -96,7 +117,7 @@ module ipred #(
 
   ipred_regs u_regs (
     .clk         (fabric_clk),
-    .rst_n       (fabric_rst_n),
+    .rst         (fabric_reset),
     .test_enable (scan_en),
     .hsel        (ahb_hsel),
     .haddr       (ahb_haddr[11:2]),
@@ -128,7 +149,7 @@ module ipred #(
     .picture_sent         (picture_sent),
     .picture_leaving      (picture_leaving),
     .fabric_clk           (fabric_clk),
-    .fabric_rst_n         (fabric_rst_n),
+    .fabric_rst           (fabric_reset),
     .config_fabric        (config_fabric),
     .commit               (commit),
     .commit_taken         (commit_taken),

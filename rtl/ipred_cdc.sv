@@ -18,6 +18,8 @@
 //   u_cdc.status_hold           status_fabric               qualified: gate u_status_gate opens on
 //                                                           status_request_fabric
 //   core_rst_n                  u_core_reset                reset (asynchronous clear, two stages)
+//   fabric_rst_n                u_fabric_reset              reset assertion (two stages, cleared while
+//                                                           fabric_rst_n is high); release from the port
 // fabric_rst_n is released synchronously to fabric_clk and reaches the fabric
 // side only. scan_en and test_mode are static in function.
 module ipred_cdc
@@ -41,7 +43,7 @@ module ipred_cdc
 
   // fabric side
   input  logic       fabric_clk,
-  input  logic       fabric_rst_n,
+  input  logic       fabric_rst,
   input  config_t    config_fabric,
   input  logic       commit,
   output logic       commit_taken,
@@ -171,8 +173,10 @@ module ipred_cdc
     .q   (config_request_fabric)
   );
 
-  // the request is answered only while a commit is pending
-  assign commit_taken = fabric_rst_n && config_request_fabric && !config_acknowledge && commit;
+  // The request is answered only while a commit is pending. The answer is
+  // decoded from registers and the synchronized fabric reset only, so that the
+  // acknowledge and the shadow's gate, which both sample it, always agree.
+  assign commit_taken = !fabric_rst && config_request_fabric && !config_acknowledge && commit;
 
   // The acknowledge has no reset. It rises only with the shadow load and falls
   // with the request, so a fabric reset in an open handshake neither cuts the
@@ -270,7 +274,7 @@ module ipred_cdc
   // The acknowledge resets high, so after a fabric reset the hold is taken only
   // on a fresh rising request and never while the core reloads it.
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (fabric_rst) begin
       status_acknowledge <= 1'b1;
     end else begin
       status_acknowledge <= status_request_fabric;
@@ -279,13 +283,13 @@ module ipred_cdc
 
   clock_gate u_status_gate (
     .clk         (fabric_clk),
-    .enable      (!fabric_rst_n || (status_request_fabric && !status_acknowledge)),
+    .enable      (fabric_rst || (status_request_fabric && !status_acknowledge)),
     .test_enable (test_enable),
     .gated_clk   (status_clk)
   );
 
   always_ff @(posedge status_clk) begin
-    status_fabric <= fabric_rst_n ? status_hold : '0;
+    status_fabric <= fabric_rst ? '0 : status_hold;
   end
 
 endmodule

@@ -7,7 +7,7 @@ module ipred_regs
   import ipred_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst,
   input  logic        test_enable,
 
   // AHB-Lite slave
@@ -51,7 +51,7 @@ module ipred_regs
 
   // address phase
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= hsel && htrans[1] && hready && hwrite;
@@ -63,12 +63,12 @@ module ipred_regs
   assign entry = address[3:0];
 
   // data phase, where the reset writes zeros through the same gates
-  assign write_value = rst_n ? hwdata[28:0] : '0;
+  assign write_value = rst ? '0 : hwdata[28:0];
 
   // The commit is cleared by the shadow load even when a write of 1 lands on
   // the same edge, so a repeated commit never causes a second copy.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst) begin
       commit <= 1'b0;
     end else if (commit_taken) begin
       commit <= 1'b0;
@@ -86,7 +86,7 @@ module ipred_regs
 
   clock_gate u_size_gate (
     .clk         (clk),
-    .enable      (!rst_n || (write_pending && address == ADDRESS_PICTURE_SIZE)),
+    .enable      (rst || (write_pending && address == ADDRESS_PICTURE_SIZE)),
     .test_enable (test_enable),
     .gated_clk   (size_clk)
   );
@@ -98,7 +98,7 @@ module ipred_regs
 
   clock_gate u_coding_gate (
     .clk         (clk),
-    .enable      (!rst_n || (write_pending && address == ADDRESS_CODING)),
+    .enable      (rst || (write_pending && address == ADDRESS_CODING)),
     .test_enable (test_enable),
     .gated_clk   (coding_clk)
   );
@@ -118,7 +118,7 @@ module ipred_regs
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write_pending && address == ADDRESS_PIVOT + 10'(i))),
+      .enable      (rst || (write_pending && address == ADDRESS_PIVOT + 10'(i))),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );
@@ -138,14 +138,14 @@ module ipred_regs
 
     clock_gate u_scale_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write_pending && address == ADDRESS_SCALE + 10'(i))),
+      .enable      (rst || (write_pending && address == ADDRESS_SCALE + 10'(i))),
       .test_enable (test_enable),
       .gated_clk   (scale_clk)
     );
 
     clock_gate u_chroma_scale_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write_pending && address == ADDRESS_CHROMA_SCALE + 10'(i))),
+      .enable      (rst || (write_pending && address == ADDRESS_CHROMA_SCALE + 10'(i))),
       .test_enable (test_enable),
       .gated_clk   (chroma_scale_clk)
     );

@@ -1,4 +1,4 @@
-// Core reset: asserted asynchronously, released on the second clock edge
+// Reset synchronizer: asserted asynchronously, released on the second clock edge
 module reset_sync #(
   parameter int OUTPUTS = 1
 ) (

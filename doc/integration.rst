@@ -48,9 +48,10 @@ the senders must start again with a PICTURE descriptor. The driver must write ``
 the core reset has ended and at least four ``fabric_clk`` cycles after the first ``core_clk`` edge
 that follows the fall of ``core_rst_n`` (with ``core_clk`` stopped through the reset, that edge
 comes after the release), because until then the abandoned configuration request can take the
-commit. ``fabric_rst_n`` must be released synchronously to ``fabric_clk``. In scan shift both clocks
-run at 100 MHz, ``scan_en`` and ``test_mode`` are high, ``core_rst_n`` is held high, and
-``test_mode`` bypasses the reset synchronizer.
+commit. ``fabric_rst_n`` must be released synchronously to ``fabric_clk`` and held low for at
+least four ``fabric_clk`` edges. In scan shift both clocks run at 100 MHz, ``scan_en`` and
+``test_mode`` are high, ``core_rst_n`` is held high, and ``test_mode`` bypasses the reset
+synchronizers.
 
 Top-level routing
 -----------------

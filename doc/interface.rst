@@ -367,9 +367,12 @@ picture, so a picture restarted after a core reset whose configuration had alrea
 needs another write of 1 to ``COMMIT``.
 
 ``fabric_rst_n`` low resets the registers to their reset values, clears ``COMMIT`` and resets the
-fabric side of the status handshake. A configuration copy that the fabric side had already answered
-completes with the shadow it loaded, because the answer is held until the core withdraws its
-request. During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core keeps its
+fabric side of the status handshake. The reset acts on the third ``fabric_clk`` edge after
+``fabric_rst_n`` falls, or on the fourth if it falls within the setup time of an edge, so it must be
+held low for at least four edges. Until it acts the fabric side runs on, and a request answered
+then completes with the committed configuration. A configuration copy that the fabric side had
+already answered completes with the shadow it loaded, because the answer is held until the core
+withdraws its request. During the reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core keeps its
 configuration copy and goes on with the current picture, and reset values are never copied unless
 the driver commits them. After a fabric reset the driver writes the registers and commits again.
 That commit serves the next picture start that has not taken a copy, which is the picture after
@@ -391,7 +394,7 @@ When requests meet
    * - ``COMMIT`` written while it already reads 1
      - no effect; one copy is taken
    * - Fabric reset while ``COMMIT`` reads 1
-     - the commit is lost; the next picture start waits for a new one
+     - the commit is lost and the next picture start waits for a new one, unless the core's request takes the commit before the reset acts
    * - ``COMMIT`` written soon after a core reset that abandoned an open request
      - the abandoned request stays visible to the fabric side for up to three ``fabric_clk`` edges after the first ``core_clk`` edge of the reset, however short the reset is, and a commit it takes is lost (``COMMIT`` reads 0 and the restarted picture waits for another commit). Write ``COMMIT`` only after the core reset has ended and at least four ``fabric_clk`` cycles after the first ``core_clk`` edge that follows the fall of ``core_rst_n`` (with ``core_clk`` stopped through the reset, that edge comes after the release).
    * - AHB write then read of the same register in consecutive transfers

@@ -60,7 +60,11 @@ reaches the ports and the far units only at its end. All copies sample the same 
 they release on the same edge. The flops carry ``keep``, since synthesis would otherwise merge the
 identical copies. So no transfer happens from the moment ``core_rst_n`` falls. Every other core register has a synchronous reset, because the ASAP7 scan
 flops have no reset pin. ``fabric_rst_n`` is the AHB
-HRESETn and is released synchronously by the system.
+HRESETn and is released synchronously by the system. It passes a second ``reset_sync``, used with
+its reset inverted: the flops are cleared while the pin is high and count two ``fabric_clk`` edges
+once it falls. So the fabric reset asserts on a clock edge and releases with the pin. The
+configuration answer, its acknowledge and the shadow's clock gate then never see the reset on
+different sides of one edge, and the access on the first edge after the release is still taken.
 
 Units
 -----
@@ -358,6 +362,6 @@ Scan
 
 The flow swaps every flop for the ASAP7 scan flop and stitches nine chains by location after
 global placement. Chains 0 to 7 hold ``core_clk`` registers and chain 8 the ``fabric_clk`` registers,
-so no chain crosses a clock domain. The reset synchronizer's flops have an asynchronous clear and
-stay out of the chains. ``test_mode`` bypasses the reset synchronizer and ``scan_en`` forces the
+so no chain crosses a clock domain. The reset synchronizers' flops have an asynchronous clear and
+stay out of the chains. ``test_mode`` bypasses both reset synchronizers and ``scan_en`` forces the
 clock gates open. No chain ends on a synchronizer's first stage.

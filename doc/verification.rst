@@ -113,9 +113,9 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
      - ``cclm_lmcs``, ``lmcs_single``, ``cclm_wide``
      - every beat
    * - ``registers``
-     - ``registers`` twice, then empty pictures
-     - register map and access rules, ``COMMIT``, the picture start race, late commits, the
-       picture count of ``STATUS`` past 256
+     - ``registers`` twice, ``picture_count``, then empty pictures
+     - register map and access rules, ``COMMIT``, the picture start race, late commits, ``STATUS``
+       while ``recon`` drains slowly, the picture count of ``STATUS`` past 256
    * - ``reset``
      - ``small``
      - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture
@@ -142,6 +142,14 @@ LMCS, so a picture that took a later batch would not match. In the second play e
 sent before its batch. Once the previous picture has left, the bench waits 400 cycles and checks
 that no descriptor behind the PICTURE was taken and no beat of the picture left, then writes the
 batch and the commit.
+
+Next comes ``picture_count``, two 8x8 pictures of 12 beats, with ``recon_ready`` low except on two
+edges every 300 cycles, so that finished beats wait at the output for a long time. ``STATUS`` is
+read back to back all the while, and the bench takes a read to show the core as it was at most 16
+``fabric_clk`` cycles before. A picture must not be counted while any of its beats has not
+transferred on ``recon``, and every read that starts 16 fabric cycles after its last beat must
+count it. ``STATUS[0]`` must read 1 while a picture that has sent beats still holds some, and 0
+in any read that counts the last picture.
 
 Last, the run sends empty pictures back to back until 264 have been done since reset, each
 committed as soon as ``COMMIT`` reads 0 again, and checks ``STATUS``, ``TU_COUNT`` and

@@ -1294,6 +1294,23 @@ def case_small(attempt=0):
     return case
 
 
+def case_picture_count(attempt=0):
+    """Two 8x8 pictures of a single CU each, 12 recon beats a picture, for the picture count of
+    STATUS while recon drains slowly."""
+    case = Case("picture_count", 1717 + 7919 * attempt)
+    modes = iter([(vi.MODE_PLANAR, vi.MODE_DC), (vi.MODE_VERTICAL, vi.MODE_PLANAR)])
+
+    def emit(column, row, limit_x, limit_y):
+        luma_mode, chroma_mode = next(modes)
+        case.tu(0, 0, 0, 8, 8, mode=luma_mode)
+        for cidx in (1, 2):
+            case.tu(cidx, 0, 0, 4, 4, mode=chroma_mode)
+
+    play_picture(case, 8, 8, 5, False, emit)
+    play_picture(case, 8, 8, 5, False, emit)
+    return case
+
+
 CASES = {
     "workload": (case_workload, lambda case: workload_requirements(case.stats)),
     "dependent": (case_dependent, None),
@@ -1311,6 +1328,7 @@ CASES = {
     "isp_lines": (case_isp_lines, None),
     "registers": (case_registers, None),
     "small": (case_small, None),
+    "picture_count": (case_picture_count, None),
 }
 
 

@@ -41,6 +41,7 @@ module ipred_tb;
   logic fabric_rst_n;
   real period_ns = 0.943;
   longint core_cycle = 0;
+  longint fabric_cycle = 0;
 
   // streams
   logic         desc_valid;
@@ -304,6 +305,10 @@ module ipred_tb;
       abort($sformatf("watchdog: no transfer for %0d cycles in %s (%s)", IDLE_LIMIT, case_name,
                       progress_text()));
     end
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle <= fabric_cycle + 1;
   end
 
   // MIP stand-in, as slow as the integration notes allow. A prediction beat is released on the
@@ -1288,8 +1293,131 @@ module ipred_tb;
     wait_play_done();
     check_status();
 
+    run_picture_count();
+
     // STATUS counts pictures in 16 bits, so empty pictures take the count past 256
     run_empty_pictures(EMPTY_TOTAL - expected_pictures);
+    check_status();
+  endtask
+
+  // A STATUS read shows the core as it was at most this many fabric cycles before
+  localparam int STATUS_AGE = 16;
+  localparam int RECON_GAP = 300;
+
+  // recon_ready high on two edges every RECON_GAP cycles
+  task automatic recon_trickle(input int generation);
+    while (recon_sink.received < recon_sink.count && generation == play_generation) begin
+      repeat (RECON_GAP) @(negedge core_clk);
+      recon_sink.stopped = 1'b0;
+      repeat (2) @(negedge core_clk);
+      recon_sink.stopped = 1'b1;
+    end
+  endtask
+
+  // Two pictures of 12 beats leave two beats at a time while STATUS is read back to back. A
+  // picture may be counted only once its last beat has transferred, and must be counted within
+  // STATUS_AGE fabric cycles of it. STATUS[0] must read 1 while a picture that has sent beats
+  // still holds some, and must clear with the count of the last picture.
+  task automatic run_picture_count();
+    int starts [2];
+    int ends [2];
+    longint first_seen [2];
+    longint left_seen [2];
+    longint counted_after [2];
+    int base;
+    int reads;
+    int bad_reads;
+    int settled_reads;
+
+    load_case("picture_count");
+    if (counts[7] != 2 || first_picture_beats != 12) begin
+      abort("case picture_count: not two pictures with 12 beats in the first");
+      return;
+    end
+    starts = '{0, first_picture_beats};
+    ends = '{first_picture_beats, int'(counts[4])};
+    first_seen = '{-1, -1};
+    left_seen = '{-1, -1};
+    counted_after = '{-1, -1};
+    recon_sink.stopped = 1'b1;
+    start_play();
+    base = expected_pictures - int'(counts[7]);
+    fork
+      recon_trickle(play_generation);
+    join_none
+
+    reads = 0;
+    bad_reads = 0;
+    settled_reads = 0;
+    while (settled_reads < 8) begin
+      automatic longint pushed = fabric_cycle;
+      automatic int left = 0;
+      automatic int due = 0;
+      automatic bit busy_due = 1'b0;
+      automatic int done;
+      automatic logic [31:0] value;
+      automatic string problem = "";
+
+      for (int p = 0; p < 2; p++) begin
+        if (left_seen[p] >= 0 && pushed - left_seen[p] >= STATUS_AGE) begin
+          due++;
+        end
+      end
+      ahb.read(ADDRESS_STATUS, value);
+      reads++;
+      for (int p = 0; p < 2; p++) begin
+        if (recon_sink.received > starts[p] && first_seen[p] < 0) begin
+          first_seen[p] = fabric_cycle;
+        end
+        if (recon_sink.received >= ends[p]) begin
+          left++;
+          if (left_seen[p] < 0) begin
+            left_seen[p] = fabric_cycle;
+          end
+        end else if (first_seen[p] >= 0 && pushed - first_seen[p] >= STATUS_AGE) begin
+          busy_due = 1'b1;
+        end
+      end
+      done = int'(value[31:16]) - base;
+      for (int p = 0; p < 2; p++) begin
+        if (done > p && counted_after[p] < 0) begin
+          counted_after[p] = left_seen[p] >= 0 ? pushed - left_seen[p] : UNLIMITED;
+        end
+      end
+
+      if (done > left) begin
+        problem = $sformatf("pictures_done %0d with %0d of %0d beats out", done, recon_sink.received, ends[1]);
+      end else if (done < due) begin
+        problem = $sformatf("pictures_done %0d, but %0d had left %0d fabric cycles before", done, due, STATUS_AGE);
+      end else if (busy_due && !value[0]) begin
+        problem = $sformatf("no picture in progress with %0d of %0d beats out", recon_sink.received, ends[1]);
+      end else if (done == 2 && value[0]) begin
+        problem = "a picture in progress after the last one was counted";
+      end
+      if (problem != "") begin
+        bad_reads++;
+        if (bad_reads <= 4) begin
+          fail($sformatf("picture count: STATUS reads 0x%08h at fabric cycle %0d: %s", value, pushed, problem));
+        end
+      end
+      if (due == 2) begin
+        settled_reads++;
+      end
+    end
+    $display("picture count: %0d STATUS reads, %0d wrong", reads, bad_reads);
+    for (int p = 0; p < 2; p++) begin
+      if (counted_after[p] == UNLIMITED) begin
+        $display("picture count: picture %0d read as done before its last beat", p);
+      end else begin
+        $display("picture count: picture %0d first read as done %0d fabric cycles after its last beat was seen", p,
+                 counted_after[p]);
+      end
+    end
+    if (bad_reads > 4) begin
+      fail($sformatf("picture count: %0d more wrong STATUS reads", bad_reads - 4));
+    end
+    wait_play_done();
+    recon_sink.stopped = 1'b0;
     check_status();
   endtask
 

@@ -118,7 +118,8 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
        while ``recon`` drains slowly, the picture count of ``STATUS`` past 256
    * - ``reset``
      - ``small``
-     - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture
+     - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture,
+       accesses on the first edge after a fabric reset
    * - ``backpressure``
      - ``small``, ``cclm_lmcs``
      - every beat under random gaps and stalls
@@ -164,7 +165,10 @@ low. A core reset in the first picture must keep ``COMMIT`` at 1, and the replay
 commit for its first picture. A fabric reset in the first picture must clear
 ``COMMIT`` and the registers while the core finishes the picture with its copy. The second
 PICTURE must then wait, as in the late commits above, until the bench writes the registers again
-and commits.
+and commits. The fabric reset is applied twice, and after each release the first transfer has its
+address phase on the first ``fabric_clk`` edge. After the first release it writes 1 to ``COMMIT``,
+which must read back 1 and which the second reset must clear. After the second it writes an LMCS
+table entry, which must be taken.
 
 Directed cases
 --------------

@@ -1588,6 +1588,15 @@ module ipred_tb;
       register_model[i] = 32'h0;
     end
 
+    // COMMIT written on the first edge after a release is taken, and another fabric reset clears it
+    index = ahb.push_reset(1'b1);
+    index = ahb.push_write(ADDRESS_COMMIT, 32'h1);
+    ahb.wait_for(index);
+    register_expect(ADDRESS_COMMIT, 32'h1, "COMMIT written in the first cycle after fabric reset");
+    index = ahb.push_reset(1'b0);
+    index = ahb.push_wait(12);
+    ahb.wait_for(index);
+
     // a write on the first edge after the release is taken, the rest read their reset values
     probe_address = ADDRESS_LMCS_CHROMA_SCALE + 12'd28;
     probe_data = 32'h0000_5A3C;

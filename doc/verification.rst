@@ -170,6 +170,22 @@ address phase on the first ``fabric_clk`` edge. After the first release it write
 which must read back 1 and which the second reset must clear. After the second it writes an LMCS
 table entry, which must be taken.
 
+Four-state simulation
+---------------------
+
+``scripts/run_xcheck.sh`` simulates the design in Icarus with four-state values, either as Yosys
+elaborates the RTL or as a gate netlist. Parts 1 to 4 apply the two resets alone and together,
+with ``core_clk`` running or stopped, and check that no control output is unknown afterwards.
+
+Parts 5 and 6 take ``fabric_rst_n`` low in the same time step as a rising ``fabric_clk`` edge,
+ahead of the edge in part 5 and behind it in part 6. Before each picture start the fabric clock is
+parked low and restarted on a fixed phase of ``core_clk``, so the configuration request is always
+answered on the same edge. A first picture finds that edge from back-to-back reads of ``COMMIT``.
+The reset then falls on the edge before it, on it and on the edge after it, each time for a new
+picture with a size of its own. The picture must either start with that size, as ``ACTIVE_SIZE``
+and the picture count show, or wait at its PICTURE and start with the size of the next commit. It
+must wait when the reset came on the edge before and start when it came on the edge after.
+
 Directed cases
 --------------
 
@@ -327,6 +343,13 @@ mutant. That check once found the whole design failing every run while the bench
 size cast of the sum of two loop indices, used as an index, was elaborated differently by the two
 readers. The index is now written with ``% 4``. A construct that the two readers take differently
 shows only in ``make test``, not in ``tb/run_bench.sh``.
+
+Parts 5 and 6 of the four-state simulation have no delays. An acknowledge of the configuration
+crossing that rises while the shadow keeps its old contents needs the latch of the shadow's clock
+gate to see the reset before the edge while the acknowledge flop misses it, and only different
+path delays give that. A design that takes the raw ``fabric_rst_n`` into both still passes, and the
+sign-off crossing check does not judge reset-domain crossings, so no check in the project catches
+that split.
 
 The ``backpressure`` run uses one seed in the bench. A sweep of seeds 1 to 45 on that run found a
 fault in the reference builder that seed 1 did not show (a producer whose flight entry is taken

@@ -87,8 +87,9 @@ if ! iverilog -g2012 -s reset_x_tb -o "$out/reset_x.vvp" "${sources[@]}" tb/rese
 fi
 echo "Icarus build in $((SECONDS - start)) s"
 
-# 1 both resets, 2 both with core_clk stopped, 3 fabric then core alone, 4 core alone with core_clk stopped then fabric
-parts=(1 2 3 4)
+# 1 both resets, 2 both with core_clk stopped, 3 fabric then core alone, 4 core alone with core_clk stopped then fabric,
+# 5 and 6 fabric reset on the edge that answers a configuration request, before or after the edge
+parts=(1 2 3 4 5 6)
 jobs=${XCHECK_JOBS:-2}
 start=$SECONDS
 for part in "${parts[@]}"; do

@@ -181,10 +181,11 @@ Parts 5 and 6 take ``fabric_rst_n`` low in the same time step as a rising ``fabr
 ahead of the edge in part 5 and behind it in part 6. Before each picture start the fabric clock is
 parked low and restarted on a fixed phase of ``core_clk``, so the configuration request is always
 answered on the same edge. A first picture finds that edge from back-to-back reads of ``COMMIT``.
-The reset then falls on the edge before it, on it and on the edge after it, each time for a new
+The reset then falls on each edge from four before it to one after it, each time for a new
 picture with a size of its own. The picture must either start with that size, as ``ACTIVE_SIZE``
 and the picture count show, or wait at its PICTURE and start with the size of the next commit. It
-must wait when the reset came on the edge before and start when it came on the edge after.
+must wait when the reset fell four edges before the answering edge and start when it fell on the
+edge after, and once it has started for one edge it must start for every later one.
 
 Directed cases
 --------------

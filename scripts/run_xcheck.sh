@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset check of ipred in Icarus: no control output is X or Z once the resets have acted
+# Four-state reset checks of ipred in Icarus: no control output is X or Z once the resets have acted, and a fabric reset on the answering edge splits no configuration copy
 set -uo pipefail
 
 usage() {

@@ -1,4 +1,4 @@
-// Four-state check that the control outputs of ipred are known once the resets have acted
+// Four-state checks of ipred: control outputs known once the resets have acted, and the configuration copy across a fabric reset
 module reset_x_tb;
 
   timeunit 1ns;
@@ -322,29 +322,23 @@ module reset_x_tb;
   endtask
 
   // The fabric reset falls on edge drop. Either the picture started with the size committed for
-  // it, or it waits at its PICTURE for a new commit and then starts with that.
-  task reset_on_edge(input integer drop, input integer answer, input [31:0] size, input [31:0] later_size);
+  // it (started 1), or it waits at its PICTURE for a new commit and then starts with that
+  // (started 0).
+  task reset_on_edge(input integer drop, input [31:0] size, input [31:0] later_size, output integer started);
     integer unused;
     integer done;
     begin
       start_picture(drop, size, unused);
       settle(pictures, done);
       checks = checks + 1;
+      started = -1;
       if (done == pictures + 1 && desc_taken == desc_total) begin
-        outcomes = {outcomes, $sformatf("%0s %0d starts", drop == answer - 1 ? "" : ",", drop)};
-        if (drop < answer) begin
-          errors = errors + 1;
-          $display("ERROR at %0t: a picture started on a commit that the reset cleared first", $realtime);
-        end
+        started = 1;
         pictures = pictures + 1;
         active = size;
         expect_register("picture started across the reset", ADDRESS_ACTIVE_SIZE, size);
       end else if (done == pictures && desc_taken == desc_total - 1) begin
-        outcomes = {outcomes, $sformatf("%0s %0d waits", drop == answer - 1 ? "" : ",", drop)};
-        if (drop > answer) begin
-          errors = errors + 1;
-          $display("ERROR at %0t: an answered picture did not start after the reset", $realtime);
-        end
+        started = 0;
         expect_register("picture waiting after the reset", ADDRESS_ACTIVE_SIZE, active);
         commit_picture(later_size, 1'b0);
       end else begin
@@ -368,7 +362,9 @@ module reset_x_tb;
 
   integer answer;
   integer done;
-  integer offset;
+  integer drop;
+  integer started;
+  integer earlier;
 
   initial begin
     if (!$value$plusargs("part=%d", part)) part = 1;
@@ -398,8 +394,10 @@ module reset_x_tb;
         watch("after core reset", 1'b1, 1'b1);
       end
       5, 6: begin
-        // fabric reset falling on the edge that answers a configuration request, before the
-        // edge (part 5) or after it (part 6) in the same time step, and on the edges around it
+        // Fabric reset falling on the edge that answers a configuration request, ahead of the
+        // edge (part 5) or behind it (part 6) in the same time step, and on the edges from four
+        // before it to one after it. A reset four edges ahead must clear the commit in time, and
+        // one on the edge after must let the answered picture start.
         drop_order = part - 5;
         fork
           core_reset(1'b0);
@@ -416,9 +414,27 @@ module reset_x_tb;
           $display("ERROR: no answering edge seen (%0d)", answer);
         end else begin
           outcomes = $sformatf("; request answered on edge %0d; picture after a reset on edge", answer);
-          for (offset = -1; offset <= 1; offset = offset + 1) begin
-            reset_on_edge(answer + offset, answer, 32'h0028_0048 + 32'h0008_0008 * (offset + 1),
-                          32'h0060_0080 + 32'h0008_0008 * (offset + 1));
+          earlier = 0;
+          for (drop = answer - 4; drop <= answer + 1; drop = drop + 1) begin
+            reset_on_edge(drop, 32'h0028_0048 + 32'h0008_0008 * (drop - answer + 4),
+                          32'h0060_0080 + 32'h0008_0008 * (drop - answer + 4), started);
+            outcomes = {outcomes, $sformatf("%0s %0d %0s", drop == answer - 4 ? "" : ",", drop,
+                                            started == 1 ? "starts" : started == 0 ? "waits" : "fails")};
+            checks = checks + 1;
+            if (drop == answer - 4 && started == 1) begin
+              errors = errors + 1;
+              $display("ERROR: a picture started although the reset fell four edges before the answer");
+            end
+            if (drop == answer + 1 && started == 0) begin
+              errors = errors + 1;
+              $display("ERROR: an answered picture did not start after the reset");
+            end
+            if (earlier == 1 && started == 0) begin
+              errors = errors + 1;
+              $display("ERROR: a picture waits after a reset on edge %0d but started after one on an earlier edge",
+                       drop);
+            end
+            earlier = started;
           end
         end
       end

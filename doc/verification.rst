@@ -113,12 +113,13 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
      - ``cclm_lmcs``, ``lmcs_single``, ``cclm_wide``
      - every beat
    * - ``registers``
-     - ``registers`` twice, then empty pictures
-     - register map and access rules, ``COMMIT``, the picture start race, late commits, the
-       picture count of ``STATUS`` past 256
+     - ``registers`` twice, ``picture_count``, then empty pictures
+     - register map and access rules, ``COMMIT``, the picture start race, late commits, ``STATUS``
+       while ``recon`` drains slowly, the picture count of ``STATUS`` past 256
    * - ``reset``
      - ``small``
-     - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture
+     - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture,
+       accesses on the first edge after a fabric reset
    * - ``backpressure``
      - ``small``, ``cclm_lmcs``
      - every beat under random gaps and stalls
@@ -143,6 +144,14 @@ sent before its batch. Once the previous picture has left, the bench waits 400 c
 that no descriptor behind the PICTURE was taken and no beat of the picture left, then writes the
 batch and the commit.
 
+Next comes ``picture_count``, two 8x8 pictures of 12 beats, with ``recon_ready`` low except on two
+edges every 300 cycles, so that finished beats wait at the output for a long time. ``STATUS`` is
+read back to back all the while, and the bench takes a read to show the core as it was at most 16
+``fabric_clk`` cycles before. A picture must not be counted while any of its beats has not
+transferred on ``recon``, and every read that starts 16 fabric cycles after its last beat must
+count it. ``STATUS[0]`` must read 1 while a picture that has sent beats still holds some, and 0
+in any read that counts the last picture.
+
 Last, the run sends empty pictures back to back until 264 have been done since reset, each
 committed as soon as ``COMMIT`` reads 0 again, and checks ``STATUS``, ``TU_COUNT`` and
 ``ACTIVE_SIZE``. A count that lost its upper byte would read 8.
@@ -156,7 +165,27 @@ low. A core reset in the first picture must keep ``COMMIT`` at 1, and the replay
 commit for its first picture. A fabric reset in the first picture must clear
 ``COMMIT`` and the registers while the core finishes the picture with its copy. The second
 PICTURE must then wait, as in the late commits above, until the bench writes the registers again
-and commits.
+and commits. The fabric reset is applied twice, and after each release the first transfer has its
+address phase on the first ``fabric_clk`` edge. After the first release it writes 1 to ``COMMIT``,
+which must read back 1 and which the second reset must clear. After the second it writes an LMCS
+table entry, which must be taken.
+
+Four-state simulation
+---------------------
+
+``scripts/run_xcheck.sh`` simulates the design in Icarus with four-state values, either as Yosys
+elaborates the RTL or as a gate netlist. Parts 1 to 4 apply the two resets alone and together,
+with ``core_clk`` running or stopped, and check that no control output is unknown afterwards.
+
+Parts 5 and 6 take ``fabric_rst_n`` low in the same time step as a rising ``fabric_clk`` edge,
+ahead of the edge in part 5 and behind it in part 6. Before each picture start the fabric clock is
+parked low and restarted on a fixed phase of ``core_clk``, so the configuration request is always
+answered on the same edge. A first picture finds that edge from back-to-back reads of ``COMMIT``.
+The reset then falls on each edge from four before it to one after it, each time for a new
+picture with a size of its own. The picture must either start with that size, as ``ACTIVE_SIZE``
+and the picture count show, or wait at its PICTURE and start with the size of the next commit. It
+must wait when the reset fell four edges before the answering edge and start when it fell on the
+edge after, and once it has started for one edge it must start for every later one.
 
 Directed cases
 --------------
@@ -315,6 +344,13 @@ mutant. That check once found the whole design failing every run while the bench
 size cast of the sum of two loop indices, used as an index, was elaborated differently by the two
 readers. The index is now written with ``% 4``. A construct that the two readers take differently
 shows only in ``make test``, not in ``tb/run_bench.sh``.
+
+Parts 5 and 6 of the four-state simulation have no delays. An acknowledge of the configuration
+crossing that rises while the shadow keeps its old contents needs the latch of the shadow's clock
+gate to see the reset before the edge while the acknowledge flop misses it, and only different
+path delays give that. A design that takes the raw ``fabric_rst_n`` into both still passes, and the
+sign-off crossing check does not judge reset-domain crossings, so no check in the project catches
+that split.
 
 The ``backpressure`` run uses one seed in the bench. A sweep of seeds 1 to 45 on that run found a
 fault in the reference builder that seed 1 did not show (a producer whose flight entry is taken

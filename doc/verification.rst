@@ -97,7 +97,10 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
    * - ``dependent``
      - ``dependent``
      - every beat, ``dependent_4x4_cycles``
-   * - ``all4x4_dual``, ``all4x4_single``, ``linebuf_edge``
+   * - ``all4x4_dual``
+     - ``all4x4_dual``, then ``flight_restart`` twice
+     - every beat, completion of every play
+   * - ``all4x4_single``, ``linebuf_edge``
      - the case of the same name
      - every beat
    * - ``mip``
@@ -228,6 +231,16 @@ in mode 31 with horizontal ISP. Its last 32x1 subpartition has a right capture a
 NH units and one NV unit in four beats, five of them in one queue of the neighbour store, while the
 queue waits for the capture. Without the store's ready to the reconstruction, that queue overflows
 and the recon beats go wrong.
+
+Restarted builds (case ``flight_restart``, in the ``all4x4_dual`` run). Two single-CTU pictures
+of a dual tree with CTU 32 and small CUs, four in ten of them block copy and most intra CUs on
+reference line 1 or 3 or split by ISP, with coded residuals. The run plays the case twice, first
+with every input offered as soon as the files allow, then with the predictions of each block-copy
+TU held until every recon beat before the TU has left, released on the edge of the last one as
+the MIP answers are. We picked the two seeds from a search because a restarted build meets a
+flight entry that was freed or taken again in the cycle of the restart, in the first picture in
+the first play and in the second picture in the second. A play in which nothing transfers for
+20,000 cycles fails, and the bench resets the core before the next play.
 
 Mutants without a test
 ----------------------

@@ -1294,6 +1294,30 @@ def case_small(attempt=0):
     return case
 
 
+# Seeds of the flight_restart pictures, picked from a search because their restarted builds meet
+# a flight entry that was freed or taken again in the cycle of the restart: in the first with
+# every input offered as early as the files allow, in the second with block copy sent after the
+# recon beats before it
+FLIGHT_RESTART_SEEDS = (225, 200)
+
+
+def case_flight_restart(attempt=0):
+    """Dual-tree pictures of one CTU of 32 with small CUs, four in ten of them block copy and most
+    intra CUs on reference line 1 or 3 or split by ISP, with coded residuals. Many builds restart
+    here, because a build that waits for a block-copy TU often loses a beat of its producer from
+    the write-back history while the flight entries turn over. Each picture restarts the generator
+    from its own seed."""
+    case = Case("flight_restart", 0)
+    for seed in FLIGHT_RESTART_SEEDS:
+        case.rng = rng = random.Random(seed + 7919 * attempt)
+        profile = Profile(rng, intra=0.35, isp=0.25, block_copy=0.4, reference_lines=0.7, cclm=0.3)
+        luma = Partitioner(rng, split_by_size({32: 1.0, 16: 0.9, 8: 0.75}), min_size=4)
+        chroma = Partitioner(rng, split_by_size({16: 0.8, 8: 0.5}), min_size=4)
+        emitter = Emitter(case, profile, luma, chroma)
+        play_picture(case, 32, 32, 5, True, lambda c, r, lx, ly: emitter.dual_tree_ctu(32, lx, ly))
+    return case
+
+
 CASES = {
     "workload": (case_workload, lambda case: workload_requirements(case.stats)),
     "dependent": (case_dependent, None),
@@ -1311,6 +1335,7 @@ CASES = {
     "isp_lines": (case_isp_lines, None),
     "registers": (case_registers, None),
     "small": (case_small, None),
+    "flight_restart": (case_flight_restart, None),
 }
 
 

@@ -33,6 +33,7 @@ module ipred_tb;
   localparam logic [3:0] KIND_END = 4'd4;
   localparam logic [1:0] SOURCE_INTRA = 2'd0;
   localparam logic [1:0] SOURCE_MIP = 2'd1;
+  localparam logic [1:0] SOURCE_BLOCK_COPY = 2'd3;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -288,21 +289,29 @@ module ipred_tb;
                      bound_sink.received, bound_sink.count);
   endfunction
 
-  // cycle count and watchdogs
+  // cycle count and watchdogs; with hang_recovery set, a play that stops moving is ended and the
+  // run goes on after a core reset
   int idle_cycles = 0;
+  bit hang_recovery = 1'b0;
+  bit hung = 1'b0;
 
   always @(posedge core_clk) begin
     automatic bit moved;
     moved = (desc_valid && desc_ready) || (resid_valid && resid_ready) || (xpred_valid && xpred_ready)
             || (recon_valid && recon_ready) || (bound_valid && bound_ready);
     core_cycle <= core_cycle + 1;
-    idle_cycles <= moved ? 0 : idle_cycles + 1;
+    idle_cycles <= moved || hung ? 0 : idle_cycles + 1;
     if (core_cycle > cycle_limit) begin
       abort($sformatf("watchdog: %s ran past cycle %0d (%s)", test_name, cycle_limit, progress_text()));
     end
-    if (play_active && idle_cycles > IDLE_LIMIT) begin
-      abort($sformatf("watchdog: no transfer for %0d cycles in %s (%s)", IDLE_LIMIT, case_name,
-                      progress_text()));
+    if (play_active && idle_cycles > IDLE_LIMIT && !hung) begin
+      if (hang_recovery) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles in %s (%s)", IDLE_LIMIT, case_name, progress_text()));
+        hung <= 1'b1;
+      end else begin
+        abort($sformatf("watchdog: no transfer for %0d cycles in %s (%s)", IDLE_LIMIT, case_name,
+                        progress_text()));
+      end
     end
   end
 
@@ -311,18 +320,25 @@ module ipred_tb;
   // next edge and it transfers on the second edge after that boundary beat.
   int xpred_generation = 0;
 
-  function automatic bit xpred_allowed(input int index, input int boundary_beats);
-    return int'(xpred_source.beats[index][95:80]) <= boundary_beats;
+  // With copy_after_recon set, the block-copy stand-in sends a TU's predictions only once every
+  // recon beat before the TU has left, released in the same way on the edge of the last one.
+  bit copy_after_recon = 1'b0;
+  int xpred_recon_before [BEAT_DEPTH];
+
+  function automatic bit xpred_allowed(input int index, input int boundary_beats, input int recon_beats);
+    return int'(xpred_source.beats[index][95:80]) <= boundary_beats
+           && (!copy_after_recon || xpred_recon_before[index] <= recon_beats);
   endfunction
 
   always @(posedge core_clk) begin
     automatic int next = xpred_release;
     automatic int boundary_beats = bound_sink.received + int'(bound_valid && bound_ready);
+    automatic int recon_beats = recon_sink.received + int'(recon_valid && recon_ready);
     if (xpred_generation != play_generation) begin
       xpred_generation <= play_generation;
       xpred_release <= 0;
     end else begin
-      while (next < xpred_source.count && next < BEAT_DEPTH && xpred_allowed(next, boundary_beats)) begin
+      while (next < xpred_source.count && next < BEAT_DEPTH && xpred_allowed(next, boundary_beats, recon_beats)) begin
         next++;
       end
       xpred_release <= next;
@@ -346,8 +362,9 @@ module ipred_tb;
   always @(negedge core_clk) begin
     automatic int next = xpred_release;
     automatic int boundary_beats = bound_sink.received + int'(bound_valid && bound_ready);
+    automatic int recon_beats = recon_sink.received + int'(recon_valid && recon_ready);
     if (mip_early && xpred_generation == play_generation) begin
-      while (next < xpred_source.count && next < BEAT_DEPTH && xpred_allowed(next, boundary_beats)
+      while (next < xpred_source.count && next < BEAT_DEPTH && xpred_allowed(next, boundary_beats, recon_beats)
              && (boundary_needed(next) <= boundary_needed(next - 1) || mip_latency(next) == 1)) begin
         next++;
       end
@@ -698,6 +715,9 @@ module ipred_tb;
             first_picture_beats += beats;
           end
           if (tu_source(descriptor) != SOURCE_INTRA) begin
+            for (int b = 0; b < beats && xpred_beats + b < BEAT_DEPTH; b++) begin
+              xpred_recon_before[xpred_beats + b] = tu_source(descriptor) == SOURCE_BLOCK_COPY ? tu_first_beat[i] : 0;
+            end
             xpred_beats += beats;
           end
           if (tu_source(descriptor) == SOURCE_MIP) begin
@@ -928,8 +948,12 @@ module ipred_tb;
 
   // wait for every expected beat, then for stray ones
   task automatic wait_play_done();
-    while (recon_sink.received < recon_sink.count || bound_sink.received < bound_sink.count) begin
+    while ((recon_sink.received < recon_sink.count || bound_sink.received < bound_sink.count) && !hung) begin
       @(negedge core_clk);
+    end
+    if (hung) begin
+      play_active = 1'b0;
+      return;
     end
     repeat (100) @(negedge core_clk);
     play_active = 1'b0;
@@ -1482,6 +1506,47 @@ module ipred_tb;
     check_status();
   endtask
 
+  // Core reset after a play that stopped moving. The players are emptied first, so that no beat of
+  // the play is offered once the block raises its readies again.
+  task automatic reset_after_hang();
+    play_generation++;
+    ahb_limit = 0;
+    desc_source.start(0);
+    resid_source.start(0);
+    xpred_source.start(0);
+    recon_sink.start(0);
+    bound_sink.start(0);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    hung = 1'b0;
+    expected_pictures = 0;
+    expected_tus = 0;
+    expected_active_size = 32'h0;
+  endtask
+
+  // Restarted builds: flight_restart with every input offered as early as the files allow, then
+  // with each block-copy TU's predictions held until the recon beats before it have left. A play
+  // that stops moving fails, and the core is reset for the next one.
+  task automatic run_flight_restart();
+    hang_recovery = 1'b1;
+    for (int order = 0; order < 2; order++) begin
+      copy_after_recon = order == 1;
+      load_case("flight_restart");
+      start_play();
+      wait_play_done();
+      if (hung) begin
+        reset_after_hang();
+      end else begin
+        check_status();
+      end
+    end
+    copy_after_recon = 1'b0;
+    hang_recovery = 1'b0;
+  endtask
+
   task automatic run_backpressure();
     load_case("small");
     start_play(1'b1);
@@ -1509,7 +1574,10 @@ module ipred_tb;
     case (test_name)
       "workload": run_throughput("workload", "samples_per_cycle", RATE_GOAL);
       "dependent": run_dependent("dependent", SOURCE_INTRA);
-      "all4x4_dual": run_throughput("all4x4_dual", "all4x4_samples_per_cycle");
+      "all4x4_dual": begin
+        run_throughput("all4x4_dual", "all4x4_samples_per_cycle");
+        run_flight_restart();
+      end
       "mip": run_mip();
       "linebuf_edge", "all4x4_single": play_case(test_name);
       "angular": begin

@@ -120,8 +120,9 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
      - register map and access rules, ``COMMIT``, the picture start race, late commits, the
        picture count of ``STATUS`` past 256
    * - ``reset``
-     - ``small``
-     - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture
+     - ``small``, then ``reset_corner``
+     - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture,
+       core resets at idle
    * - ``backpressure``
      - ``small``, ``cclm_lmcs``
      - every beat under random gaps and stalls
@@ -241,6 +242,15 @@ the MIP answers are. We picked the two seeds from a search because a restarted b
 flight entry that was freed or taken again in the cycle of the restart, in the first picture in
 the first play and in the second picture in the second. A play in which nothing transfers for
 20,000 cycles fails, and the bench resets the core before the next play.
+
+Corner after a core reset (case ``reset_corner``, in the ``reset`` run). The bench holds each
+PICTURE back until every beat before it has left, then resets the core for 1 to 20 cycles. Every
+sample of the case is 512 (CTU 128, luma in mode 34, chroma in DC, nothing coded). The pictures
+come in three pairs. TU 4 of the first picture of a pair is a luma CU at (8,0), which writes the NH
+word of columns 8 to 15 without a corner capture. TU 4 of the second is the upper 8x4 TU of a
+SCIPU at (8,0), which captures the corner of TU 5 below it into that word, and TU 5 reads the word
+before that write lands. A word written before the reset under the same TU number must not pass
+for the capture.
 
 Mutants without a test
 ----------------------

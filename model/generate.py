@@ -1318,6 +1318,56 @@ def case_flight_restart(attempt=0):
     return case
 
 
+def uniform_picture(case, width, height, leaves):
+    """Single tree with CTU 128, luma in mode 34 and chroma in DC, nothing coded, so that every
+    sample is 512 whatever the layout. leaves are CUs (x, y, width, height) and SCIPU areas
+    ("scipu", x, y, luma CUs) in decoding order."""
+
+    def emit(column, row, limit_x, limit_y):
+        for leaf in leaves:
+            if leaf[0] == "scipu":
+                for x, y, w, h in leaf[3]:
+                    case.tu(0, x, y, w, h, mode=34, coded=0)
+                for cidx in (1, 2):
+                    case.tu(cidx, leaf[1] // 2, leaf[2] // 2, 4, 4, mode=vi.MODE_DC, coded=0)
+                continue
+            for x, y, w, h in transform_tiles(*leaf):
+                case.tu(0, x, y, w, h, mode=34, coded=0)
+                for cidx in (1, 2):
+                    case.tu(cidx, x // 2, y // 2, w // 2, h // 2, mode=vi.MODE_DC, coded=0)
+
+    play_picture(case, width, height, 7, False, emit)
+
+
+# Pairs of pictures for the reset run, which resets the core before each picture. In the first
+# picture of a pair TU 4 is a luma CU at (8,0) that writes the NH word of columns 8 to 15 without
+# a corner capture. In the second, TU 4 is an 8x4 luma TU at (8,0) of a SCIPU, whose write-back
+# captures the corner of TU 5 below it into that word, and TU 5 reads the word before that write
+# lands, so only the word's tag tells the old word from the new one.
+SCIPU_NARROW = ("scipu", 0, 0, [(0, 0, 4, 8), (4, 0, 4, 8)])
+SCIPU_FLAT = ("scipu", 8, 0, [(8, 0, 8, 4), (8, 4, 8, 4)])
+RESET_CORNER_PICTURES = (
+    (16, 8, [SCIPU_NARROW, (8, 0, 8, 8)]),
+    (16, 8, [SCIPU_NARROW, SCIPU_FLAT]),
+    (32, 8, [SCIPU_NARROW, (8, 0, 16, 8), ("scipu", 24, 0, [(24, 0, 4, 4), (28, 0, 4, 4), (24, 4, 4, 4),
+                                                           (28, 4, 4, 4)])]),
+    (16, 24, [("scipu", 0, 0, [(0, 0, 8, 4), (0, 4, 8, 4)]), SCIPU_FLAT, (0, 8, 8, 8), (8, 8, 8, 8),
+              ("scipu", 0, 16, [(0, 16, 8, 4), (0, 20, 8, 4)]), (8, 16, 8, 8)]),
+    (48, 8, [SCIPU_NARROW, (8, 0, 8, 8), (16, 0, 8, 8), (24, 0, 8, 8),
+             ("scipu", 32, 0, [(32, 0, 4, 8), (36, 0, 4, 8)]), (40, 0, 8, 8)]),
+    (16, 8, [SCIPU_NARROW, SCIPU_FLAT]),
+)
+
+
+def case_reset_corner(attempt=0):
+    """Single-tree pictures with CTU 128 whose samples all come out 512, in the pairs of
+    RESET_CORNER_PICTURES."""
+    case = Case("reset_corner", 0)
+    for picture in RESET_CORNER_PICTURES:
+        uniform_picture(case, *picture)
+    return case
+
+
 CASES = {
     "workload": (case_workload, lambda case: workload_requirements(case.stats)),
     "dependent": (case_dependent, None),
@@ -1336,6 +1386,7 @@ CASES = {
     "registers": (case_registers, None),
     "small": (case_small, None),
     "flight_restart": (case_flight_restart, None),
+    "reset_corner": (case_reset_corner, None),
 }
 
 

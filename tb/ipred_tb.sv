@@ -1506,6 +1506,49 @@ module ipred_tb;
     check_status();
   endtask
 
+  // Core resets at idle. Each PICTURE of reset_corner is held back until every beat before it has
+  // left, and the core is then reset for 1 to 20 cycles, so that every picture reads stores that
+  // were written before a reset.
+  task automatic run_idle_resets();
+    int pictures [$];
+    int last_tus;
+    load_case("reset_corner");
+    last_tus = 0;
+    for (int i = 0; i < int'(counts[1]); i++) begin
+      if (kind_of(desc_source.beats[i]) == KIND_PICTURE) begin
+        pictures.push_back(i);
+        last_tus = 0;
+      end else if (kind_of(desc_source.beats[i]) == KIND_TU) begin
+        last_tus += tu_parts(desc_source.beats[i]);
+      end
+    end
+    hold_limit = 0;
+    start_play();
+    foreach (pictures[p]) begin
+      automatic int length = 1 + (7 * p) % 20;
+      wait_descriptors(play_generation, pictures[p]);
+      while (recon_sink.received < beats_before(pictures[p])) begin
+        @(negedge core_clk);
+      end
+      repeat (8) @(negedge core_clk);
+      #(period_ns * 0.3ns);
+      core_window = 1'b1;
+      core_window_level = 1'b1;
+      core_rst_n = 1'b0;
+      repeat (length) @(negedge core_clk);
+      #(period_ns * 0.2ns) core_rst_n = 1'b1;
+      hold_limit = p + 1 < pictures.size() ? pictures[p + 1] : UNLIMITED;
+      @(negedge core_clk);
+      core_window_level = 1'b0;
+      @(negedge core_clk);
+      core_window = 1'b0;
+    end
+    wait_play_done();
+    expected_pictures = 1;
+    expected_tus = last_tus;
+    check_status();
+  endtask
+
   // Core reset after a play that stopped moving. The players are emptied first, so that no beat of
   // the play is offered once the block raises its readies again.
   task automatic reset_after_hang();
@@ -1594,7 +1637,10 @@ module ipred_tb;
         play_case("cclm_wide");
       end
       "registers": run_registers();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_idle_resets();
+      end
       "backpressure": run_backpressure();
       default: abort($sformatf("unknown test %s", test_name));
     endcase

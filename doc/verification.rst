@@ -100,8 +100,11 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
    * - ``all4x4_dual``
      - ``all4x4_dual``, then ``flight_restart`` twice
      - every beat, completion of every play
-   * - ``all4x4_single``, ``linebuf_edge``
+   * - ``all4x4_single``
      - the case of the same name
+     - every beat
+   * - ``linebuf_edge``
+     - ``linebuf_edge``, ``above_right``
      - every beat
    * - ``mip``
      - ``mip``, then ``mip_gaps`` with early and late MIP answers
@@ -251,6 +254,15 @@ word of columns 8 to 15 without a corner capture. TU 4 of the second is the uppe
 SCIPU at (8,0), which captures the corner of TU 5 below it into that word, and TU 5 reads the word
 before that write lands. A word written before the reset under the same TU number must not pass
 for the capture.
+
+Above-right only (case ``above_right``, in the ``linebuf_edge`` run). CTUs whose only available
+neighbour is the CTU above and to the right, as a picture segment may send them. A TU at such a
+CTU's left edge whose line reaches past the CTU fills its whole line from the first sample of the
+bottom row of that CTU. With CTU 32 these are luma TUs 32 wide, chroma TUs 16 wide and the first
+subpartition of 32-wide ISP CUs in both directions, and with CTU 64 a 64x8 CU with vertical ISP
+and its 32x4 chroma. The generator checks that the first Cb TU comes out as eight copies of that
+sample, and that the bottom row of the CTU above starts with another value. CTU 128 has no such
+TU, because no TU is wider than half of it.
 
 Mutants without a test
 ----------------------

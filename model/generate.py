@@ -1368,6 +1368,118 @@ def case_reset_corner(attempt=0):
     return case
 
 
+def intra_cu(case, x, y, width, height, mode, chroma=None, isp=0, reference_line=0, coded=None):
+    for tx, ty, tw, th in transform_tiles(x, y, width, height):
+        case.tu(0, tx, ty, tw, th, mode=mode, isp=isp, reference_line=reference_line, coded=coded)
+        for cidx in (1, 2):
+            case.tu(cidx, tx // 2, ty // 2, tw // 2, th // 2, mode=mode if chroma is None else chroma,
+                    coded=None if coded is None else int(coded != 0))
+
+
+def case_above_right(attempt=0):
+    """CTUs whose only available neighbour is the CTU above and to the right, as a picture segment
+    may send them. An intra TU at such a CTU's left edge whose line reaches past the CTU has no
+    available sample before the above-right part of its top line, so the whole line is filled from
+    the first sample of the bottom row of the CTU above and to the right. With CTU 32 these are
+    luma TUs 32 wide, chroma TUs 16 wide and the first vertical or horizontal ISP subpartition of
+    a 32-wide CU, and with CTU 64 the first vertical ISP subpartition of a 64-wide CU and its
+    32-wide chroma. CTU 128 has none, because no TU is wider than half of it. Reference lines 1 and
+    3 cannot reach the line buffer, because a TU on the CTU's top edge uses line 0, so CUs on them
+    sit just below."""
+    case = Case("above_right", 1717 + 7919 * attempt)
+    rng = case.rng
+    profile = Profile(rng, intra=0.7, inter=0.3, reference_lines=0.4)
+    filler = Partitioner(rng, split_by_size({64: 0.5, 32: 0.3, 16: 0.2}), min_size=8)
+    emitter = Emitter(case, profile, filler)
+    alone = dict(left=False, above=False, above_right=False, above_left=False)
+    above_right = dict(alone, above_right=True)
+
+    def picture(width, height, ctu_log2, targets):
+        """The whole first CTU row, and the CTUs of targets in the second, each with the CUs of its
+        emitter and the CTU above and to the right as its only neighbour."""
+        ctu_size = 1 << ctu_log2
+        columns = (width + ctu_size - 1) // ctu_size
+        sent = [(column, 0) for column in range(columns)] + [(column, 1) for column in sorted(targets)]
+        flags = {(column, 0): dict(alone, left=column > 0) for column in range(columns)}
+        flags.update({(column, 1): above_right for column in targets})
+
+        def emit(column, row, limit_x, limit_y):
+            if row == 1:
+                targets[column](limit_x, limit_y)
+                return
+            for leaf in filler.leaves(0, 0, ctu_size, ctu_size, limit_x, limit_y):
+                emitter.single_cu(*leaf)
+
+        play_picture(case, width, height, ctu_log2, False, emit, sent=sent, flags=flags)
+
+    # CTU 32: one uncoded CU over the whole CTU; a wide CU, then CUs on lines 1 and 3; vertical ISP;
+    # horizontal ISP
+    first_tus = []
+
+    def whole(limit_x, limit_y):
+        first_tus.append(len(case.descriptors) + 1)
+        intra_cu(case, 0, 0, 32, 32, 66, coded=0)
+
+    def wide(limit_x, limit_y):
+        intra_cu(case, 0, 0, 32, 8, 66, chroma=vi.MODE_DC)
+        intra_cu(case, 0, 8, 32, 8, 58, reference_line=1)
+        intra_cu(case, 0, 16, 32, 16, vi.MODE_DC, chroma=66, reference_line=2)
+
+    def vertical(limit_x, limit_y):
+        intra_cu(case, 0, 0, 32, 32, 60, chroma=vi.MODE_PLANAR, isp=vi.ISP_VERTICAL)
+
+    def horizontal(limit_x, limit_y):
+        intra_cu(case, 0, 0, 32, 16, 66, chroma=50, isp=vi.ISP_HORIZONTAL)
+        intra_cu(case, 0, 16, 32, 16, 62, reference_line=2)
+
+    picture(160, 64, 5, {0: whole, 1: wide, 2: vertical, 3: horizontal})
+
+    # CTU 64, the second CTU row 8 high and the second CTU column 8 wide
+    def strip(limit_x, limit_y):
+        intra_cu(case, 0, 0, 64, 8, 66, isp=vi.ISP_VERTICAL)
+
+    picture(72, 72, 6, {0: strip})
+
+    def check(case):
+        # the first Cb TU takes the first sample of CTU (1,0)'s bottom Cb row, not CTU (0,0)'s
+        samples = ctu_samples(case, 0)
+        wanted, stale = samples[(1, 1, 0, 0, 15)], samples[(1, 0, 0, 0, 15)]
+        assert case.recon_samples(first_tus[0])[:8] == [wanted] * 8 and wanted != stale, "no above-right test"
+
+    case.checks.append(check)
+    return case
+
+
+def ctu_samples(case, picture):
+    """Reconstructed samples of one picture (counted from 0) from the recon beats and their tags,
+    keyed by (cidx, CTU column, CTU row, x, y) with x and y in the CTU."""
+    samples = {}
+    beat = 0
+    pictures = -1
+    column = row = 0
+    for index, word in enumerate(case.descriptors):
+        kind = word >> 60
+        if kind == bm.KIND_PICTURE:
+            pictures += 1
+        elif kind == bm.KIND_CTU:
+            column, row = word & 0xFF, (word >> 8) & 0xFF
+        elif kind == bm.KIND_TU:
+            unit = bm.TransformUnit(word, index)
+            width = unit.width
+            if unit.cidx == 0 and unit.source == bm.SOURCE_INTRA and unit.isp == vi.ISP_VERTICAL:
+                width //= isp_parts(unit.width, unit.height)
+            for _ in range(unit.width * unit.height // 8):
+                value = case.recon[beat]
+                beat += 1
+                if pictures != picture:
+                    continue
+                tag = value >> 80
+                x, y, cidx = tag & 0x7F, (tag >> 7) & 0x7F, tag >> 14
+                for i in range(8):
+                    samples[(cidx, column, row, x + i % width, y + i // width)] = (value >> (10 * i)) & vi.MAX_SAMPLE
+    return samples
+
+
 CASES = {
     "workload": (case_workload, lambda case: workload_requirements(case.stats)),
     "dependent": (case_dependent, None),
@@ -1387,6 +1499,7 @@ CASES = {
     "small": (case_small, None),
     "flight_restart": (case_flight_restart, None),
     "reset_corner": (case_reset_corner, None),
+    "above_right": (case_above_right, None),
 }
 
 

@@ -334,6 +334,23 @@ def test_block_mip_boundary_and_stand_in():
     assert second == [(left[0] + left[y] + 1) >> 1 for y in range(4) for x in range(4)]
 
 
+def test_block_above_right_only():
+    """The CTU above right as the only neighbour gives the whole line (H.266 clause 8.4.5.2.8)."""
+    def ctu(column, row, left=0, above_right=0):
+        return (2 << 60) | (above_right << 18) | (left << 16) | (row << 8) | column
+
+    def flat(value):
+        return [sum((value & 0xFFFF) << (16 * i) for i in range(16))] * 64
+
+    descriptors = [1 << 60, ctu(0, 0), _tu(0, 0, 0, 5, 5, mode=vi.MODE_DC, coded=1),
+                   ctu(1, 0, left=1), _tu(0, 0, 0, 5, 5, mode=vi.MODE_DC, coded=1),
+                   ctu(0, 1, above_right=1), _tu(0, 0, 0, 5, 5, mode=66), 4 << 60]
+    recon, _ = bm.BlockModel().run(descriptors, flat(100) + flat(-300), None, _picture_writes(64, 64, 0))
+    samples = [(beat >> (10 * i)) & 1023 for beat in recon for i in range(8)]
+    assert samples[:1024] == [612] * 1024 and samples[1024:2048] == [312] * 1024
+    assert samples[2048:] == [312] * 1024
+
+
 def test_block_tags_and_order():
     descriptors = [1 << 60, (2 << 60) | 1, _tu(0, 8, 4, 3, 2, mode=vi.MODE_PLANAR), 4 << 60]
     recon, _ = bm.BlockModel().run(descriptors, [], None, _picture_writes(64, 32, 0))

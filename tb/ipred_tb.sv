@@ -1622,7 +1622,11 @@ module ipred_tb;
         run_flight_restart();
       end
       "mip": run_mip();
-      "linebuf_edge", "all4x4_single": play_case(test_name);
+      "all4x4_single": play_case(test_name);
+      "linebuf_edge": begin
+        play_case("linebuf_edge");
+        play_case("above_right");
+      end
       "angular": begin
         play_case("angular");
         play_case("isp_lines");

@@ -97,8 +97,14 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
    * - ``dependent``
      - ``dependent``
      - every beat, ``dependent_4x4_cycles``
-   * - ``all4x4_dual``, ``all4x4_single``, ``linebuf_edge``
+   * - ``all4x4_dual``
+     - ``all4x4_dual``, then ``flight_restart`` twice
+     - every beat, completion of every play
+   * - ``all4x4_single``
      - the case of the same name
+     - every beat
+   * - ``linebuf_edge``
+     - ``linebuf_edge``, ``above_right``
      - every beat
    * - ``mip``
      - ``mip``, then ``mip_gaps`` with early and late MIP answers
@@ -117,9 +123,9 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
      - register map and access rules, ``COMMIT``, the picture start race, late commits, ``STATUS``
        while ``recon`` drains slowly, the picture count of ``STATUS`` past 256
    * - ``reset``
-     - ``small``
+     - ``small``, then ``reset_corner``
      - core reset with a beat waiting on ``recon`` and ``bound``, fabric reset in mid-picture,
-       accesses on the first edge after a fabric reset
+       accesses on the first edge after a fabric reset, core resets at idle
    * - ``backpressure``
      - ``small``, ``cclm_lmcs``
      - every beat under random gaps and stalls
@@ -257,6 +263,34 @@ in mode 31 with horizontal ISP. Its last 32x1 subpartition has a right capture a
 NH units and one NV unit in four beats, five of them in one queue of the neighbour store, while the
 queue waits for the capture. Without the store's ready to the reconstruction, that queue overflows
 and the recon beats go wrong.
+
+Restarted builds (case ``flight_restart``, in the ``all4x4_dual`` run). Two single-CTU pictures
+of a dual tree with CTU 32 and small CUs, four in ten of them block copy and most intra CUs on
+reference line 1 or 3 or split by ISP, with coded residuals. The run plays the case twice, first
+with every input offered as soon as the files allow, then with the predictions of each block-copy
+TU held until every recon beat before the TU has left, released on the edge of the last one as
+the MIP answers are. We picked the two seeds from a search because a restarted build meets a
+flight entry that was freed or taken again in the cycle of the restart, in the first picture in
+the first play and in the second picture in the second. A play in which nothing transfers for
+20,000 cycles fails, and the bench resets the core before the next play.
+
+Corner after a core reset (case ``reset_corner``, in the ``reset`` run). The bench holds each
+PICTURE back until every beat before it has left, then resets the core for 1 to 20 cycles. Every
+sample of the case is 512 (CTU 128, luma in mode 34, chroma in DC, nothing coded). The pictures
+come in three pairs. TU 4 of the first picture of a pair is a luma CU at (8,0), which writes the NH
+word of columns 8 to 15 without a corner capture. TU 4 of the second is the upper 8x4 TU of a
+SCIPU at (8,0), which captures the corner of TU 5 below it into that word, and TU 5 reads the word
+before that write lands. A word written before the reset under the same TU number must not pass
+for the capture.
+
+Above-right only (case ``above_right``, in the ``linebuf_edge`` run). CTUs whose only available
+neighbour is the CTU above and to the right, as a picture segment may send them. A TU at such a
+CTU's left edge whose line reaches past the CTU fills its whole line from the first sample of the
+bottom row of that CTU. With CTU 32 these are luma TUs 32 wide, chroma TUs 16 wide and the first
+subpartition of 32-wide ISP CUs in both directions, and with CTU 64 a 64x8 CU with vertical ISP
+and its 32x4 chroma. The generator checks that the first Cb TU comes out as eight copies of that
+sample, and that the bottom row of the CTU above starts with another value. CTU 128 has no such
+TU, because no TU is wider than half of it.
 
 Mutants without a test
 ----------------------

@@ -737,6 +737,34 @@ module ipred_nbstore
     .read_data  (macro_read[1])
   );
 
+  // Word ages, in quarters of the tag range (1,024 TUs). The macros keep their words through a
+  // core reset and a tag comes back every 4,096 TUs, so a word that is three quarters old, or not
+  // written since the reset, goes to the builder with bit 252 set and no tag compare takes it.
+  // A corner capture is read in its own CTU, at most 1,536 TUs after its write, and a word
+  // turns stale 2,049 TUs after its write at the earliest.
+  localparam logic [1:0] AGE_STALE = 2'd3;
+
+  logic [1:0][63:0][1:0] word_age;
+  logic                  quarter_turn;
+  logic [1:0]            out_stale;
+
+  assign quarter_turn = writeback_valid && writeback.last && tu_tag[9:0] == 10'h3ff;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int address = 0; address < 64; address++) begin
+        if (rst) begin
+          word_age[bank][address] <= AGE_STALE;
+        end else if (pins_enable[bank] && pins_write[bank] && pins_address[bank] == 6'(address)) begin
+          word_age[bank][address] <= 2'd0;
+        end else if (quarter_turn && word_age[bank][address] != AGE_STALE) begin
+          word_age[bank][address] <= word_age[bank][address] + 2'd1;
+        end
+      end
+      out_stale[bank] <= word_age[bank][pins_address[bank]] == AGE_STALE;
+    end
+  end
+
   // read data, registered as the builder's reads leave the macros
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     logic         data_clock;
@@ -750,7 +778,7 @@ module ipred_nbstore
     );
 
     always_ff @(posedge data_clock) begin
-      data <= macro_read[bank];
+      data <= {macro_read[bank][255:253], out_stale[bank], macro_read[bank][251:0]};
     end
 
     assign read_data[bank] = data;

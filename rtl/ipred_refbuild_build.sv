@@ -1377,15 +1377,15 @@ module ipred_refbuild_build
     .gated_clk   (slot_clock)
   );
 
-  // the tags are compared as the words arrive
+  // the tags are compared as the words arrive, and a word the store flags stale in bit 252 never matches
   always_ff @(posedge live_clock) begin
     live_word <= corner_above ? {16'd0, line_data} : store_data[live_bank];
-    live_match <= !corner_above && store_data[live_bank][251:240] == corner_id;
+    live_match <= !corner_above && store_data[live_bank][252:240] == {1'b0, corner_id};
   end
 
   always_ff @(posedge slot_clock) begin
     slot_word <= store_data[slot_bank];
-    slot_match <= store_data[slot_bank][251:240] == corner_id;
+    slot_match <= store_data[slot_bank][252:240] == {1'b0, corner_id};
   end
 
   // The corner counts from the cycle after its last word arrives. It ends
@@ -1394,8 +1394,8 @@ module ipred_refbuild_build
     logic live_match_next;
     logic slot_match_next;
     logic retry_next;
-    live_match_next = live_here ? !corner_above && store_data[live_bank][251:240] == corner_id : live_match;
-    slot_match_next = slot_here ? store_data[slot_bank][251:240] == corner_id : slot_match;
+    live_match_next = live_here ? !corner_above && store_data[live_bank][252:240] == {1'b0, corner_id} : live_match;
+    slot_match_next = slot_here ? store_data[slot_bank][252:240] == {1'b0, corner_id} : slot_match;
     retry_next = corner_two && !slot_match_next && live_match_next;
     corner_finished <= corner_state_next == CORNER_READY
                        || (corner_state_next == CORNER_WAIT && !live_wait_next && !slot_wait_next && !retry_next);

@@ -748,7 +748,14 @@ module ipred_nbstore
   logic                  quarter_turn;
   logic [1:0]            out_stale;
 
-  assign quarter_turn = writeback_valid && writeback.last && tu_tag[9:0] == 10'h3ff;
+  // registered, to keep the write-back valid off the 256 age flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quarter_turn <= 1'b0;
+    end else begin
+      quarter_turn <= writeback_valid && writeback.last && tu_tag[9:0] == 10'h3ff;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin

@@ -159,9 +159,12 @@ class BlockModel:
     def run(self, descriptors, residual_beats, prediction_source, writes=()):
         """Play descriptors in order; writes are (descriptor index, address, data) made before that descriptor.
         prediction_source(PredictionRequest) returns W*H samples in raster order for MIP, inter and block-copy TUs.
-        Returns (recon beats, boundary beats) as integers of 96 and 80 bits."""
+        Returns (recon beats, boundary beats) as integers of 96 and 80 bits. last_read then maps the
+        descriptor index of each TU to that of the latest earlier TU whose samples lie in its
+        reference lines, or to None."""
         self.recon_beats = []
         self.bound_beats = []
+        self.last_read = {}
         self.residuals = iter(residual_beats)
         self.prediction_source = prediction_source
         pending = sorted(writes, key=lambda write: write[0])
@@ -197,6 +200,7 @@ class BlockModel:
         self.plane_size = list(zip(widths, heights))
         self.store = [[[0] * w for _ in range(h)] for w, h in self.plane_size]
         self.written = [[bytearray(w) for _ in range(h)] for w, h in self.plane_size]
+        self.owner = [[[-1] * w for _ in range(h)] for w, h in self.plane_size]
 
     def _start_ctu(self, word):
         assert self.config is not None, "CTU outside a picture"
@@ -254,6 +258,9 @@ class BlockModel:
         positions += [(x0 + i, y0 - 1 - ref_line) for i in range(-ref_line, ref_w)]
         available = [self.available(cidx, x, y) for x, y in positions]
         samples = [self.sample(cidx, x, y) if flag else 0 for (x, y), flag in zip(positions, available)]
+        for (x, y), flag in zip(positions, available):
+            if flag and self.owner[cidx][y][x] != self.current:
+                self.latest_read = max(self.latest_read, self.owner[cidx][y][x])
         return samples, available
 
     # TU processing
@@ -282,6 +289,8 @@ class BlockModel:
         elif intra:
             assert unit.mode <= 66, "mode %d" % unit.mode
         ref_line = self._effective_reference_line(unit, isp)
+        self.current = unit.ordinal
+        self.latest_read = -1
 
         parts = self._partitions(unit, isp)
         external = None
@@ -313,8 +322,10 @@ class BlockModel:
                 for x in range(width):
                     self.store[cidx][y0 + dy + y][x0 + dx + x] = recon[y][x]
                     self.written[cidx][y0 + dy + y][x0 + dx + x] = 1
+                    self.owner[cidx][y0 + dy + y][x0 + dx + x] = unit.ordinal
             self._emit(cidx, unit.x + dx, unit.y + dy, recon)
             self.tus_done += 1
+        self.last_read[unit.ordinal] = self.latest_read if self.latest_read >= 0 else None
 
     def _effective_reference_line(self, unit, isp):
         """Line 1 or 3 only for a luma intra TU, angular or DC, without ISP, below its CTU's top edge."""

@@ -216,6 +216,7 @@ class Case:
         self.recon = recon
         self.bound = bound
         self.xpred = source.beats
+        self.last_read = [model.last_read.get(index) for index in range(len(self.descriptors))]
         assert model.pictures_done == self.pictures
         return self
 
@@ -237,6 +238,7 @@ class Case:
         counts = [len(self.writes), len(self.descriptors), len(self.residual_beats), len(self.xpred),
                   len(self.recon), len(self.bound), samples, self.pictures]
         ahb = [(index << 48) | (address << 32) | data for index, address, data in self.writes]
+        last_read = [0xFFFFFFFF if index is None else index for index in self.last_read]
         files = {
             "counts.hex": (counts, 8),
             "ahb.hex": (ahb, 16),
@@ -245,6 +247,7 @@ class Case:
             "xpred.hex": (self.xpred, 24),
             "recon.hex": (self.recon, 24),
             "bound.hex": (self.bound, 20),
+            "last_read.hex": (last_read, 8),
         }
         for filename, (words, digits) in files.items():
             with open(os.path.join(folder, filename), "w") as handle:

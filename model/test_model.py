@@ -334,6 +334,14 @@ def test_block_mip_boundary_and_stand_in():
     assert second == [(left[0] + left[y] + 1) >> 1 for y in range(4) for x in range(4)]
 
 
+def test_block_last_read():
+    descriptors = [1 << 60, 2 << 60, _tu(0, 0, 0, 2, 2), _tu(0, 4, 0, 2, 2), _tu(0, 0, 4, 2, 2), _tu(0, 4, 4, 2, 2),
+                   _tu(0, 8, 0, 2, 2), _tu(0, 0, 8, 2, 2, source=1), _tu(1, 0, 0, 2, 2, mode=vi.MODE_LM), 4 << 60]
+    model = bm.BlockModel()
+    model.run(descriptors, [], lambda request: [512] * 16, _picture_writes(32, 32, 0))
+    assert model.last_read == {2: None, 3: 2, 4: 3, 5: 4, 6: 5, 7: 4, 8: None}
+
+
 def test_block_tags_and_order():
     descriptors = [1 << 60, (2 << 60) | 1, _tu(0, 8, 4, 3, 2, mode=vi.MODE_PLANAR), 4 << 60]
     recon, _ = bm.BlockModel().run(descriptors, [], None, _picture_writes(64, 32, 0))

@@ -634,8 +634,35 @@ def case_dependent(attempt=0):
                 case.tu(cidx, cx, cy, 16, 16, mode=mode)
 
     play_picture(case, 64, 64, 6, True, emit)
-    case.readme = ("The chain for dependent_4x4_cycles is the first 32 TUs (descriptors 2 to 33), luma 4x4,\n"
-                   "each predicted from samples of the one before.\n")
+    case.readme = ("The first 32 TUs (descriptors 2 to 33) are luma 4x4, each predicted from samples of the\n"
+                   "one before.\n")
+    return case
+
+
+def case_dependent_area(attempt=0):
+    """One 64x64 luma area in a dual tree with CTU 64, every luma TU 4x4, intra and coded, in
+    decoding order, so that a block reads two or three of the blocks just before it. Below the
+    CTU's top row three blocks in ten take reference line 1 or 3."""
+    case = Case("dependent_area", 1515 + 7919 * attempt)
+    rng = case.rng
+    profile = Profile(rng, cclm=0.3)
+    luma = Partitioner(rng, lambda w, h: 1.0, weights={QT: 1, BT_H: 0, BT_V: 0, TT_H: 0, TT_V: 0}, min_size=4)
+    chroma = Partitioner(rng, split_by_size({32: 0.8, 16: 0.5, 8: 0.3}), min_size=4)
+
+    def emit(column, row, limit_x, limit_y):
+        for x, y, width, height in luma.leaves(0, 0, 64, 64, limit_x, limit_y):
+            mode, line = random_luma_mode(rng), 0
+            if y and rng.random() < 0.3:
+                mode, line = rng.choice([vi.MODE_DC] + list(range(2, 67))), rng.choice([1, 2])
+            case.tu(0, x, y, width, height, mode=mode, reference_line=line, coded=1)
+        for cx, cy, cw, ch in chroma.leaves(0, 0, 32, 32, limit_x // 2, limit_y // 2):
+            mode = profile.chroma_mode(cw, ch)
+            for cidx in (1, 2):
+                case.tu(cidx, cx, cy, cw, ch, mode=mode)
+
+    play_picture(case, 64, 64, 6, True, emit)
+    case.readme = "Luma TUs on reference line 1: %d, on line 3: %d, of %d.\n" % (
+        case.stats["reference line 1 TUs"], case.stats["reference line 3 TUs"], case.stats["luma TUs 4x4"])
     return case
 
 
@@ -660,6 +687,20 @@ def case_mip(attempt=0):
     emitter = Emitter(case, profile, luma, chroma)
     play_picture(case, 128, 64, 6, True, lambda c, r, lx, ly: emitter.dual_tree_ctu(64, lx, ly),
                  lmcs=lmcs, chroma_scaling=True)
+    return case
+
+
+def case_mip_single(attempt=0):
+    """Two CTUs of 64 in a single tree, every 8x8 CU split into four 4x4 MIP luma CUs and one 4x4
+    chroma CU."""
+    case = Case("mip_single", 1717 + 7919 * attempt)
+    rng = case.rng
+    profile = Profile(rng, intra=0.0, mip=1.0, cclm=0.35)
+    partitioner = Partitioner(rng, lambda w, h: 1.0, weights={QT: 1, BT_H: 0, BT_V: 0, TT_H: 0, TT_V: 0},
+                              min_size=8, scipu=True)
+    partitioner._scipu_luma = lambda x, y: children(x, y, 8, 8, QT)
+    emitter = Emitter(case, profile, partitioner)
+    play_picture(case, 128, 64, 6, False, lambda c, r, lx, ly: emitter.single_tree_ctu(64, lx, ly))
     return case
 
 
@@ -1300,8 +1341,10 @@ def case_small(attempt=0):
 CASES = {
     "workload": (case_workload, lambda case: workload_requirements(case.stats)),
     "dependent": (case_dependent, None),
+    "dependent_area": (case_dependent_area, None),
     "all4x4_dual": (case_all4x4_dual, None),
     "mip": (case_mip, None),
+    "mip_single": (case_mip_single, None),
     "mip_gaps": (case_mip_gaps, None),
     "angular": (case_angular, angular_requirements),
     "linebuf_edge": (case_linebuf_edge, None),

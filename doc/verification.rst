@@ -39,6 +39,10 @@ after it, readable by ``$readmemh``.
    * - ``bound.hex``
      - 80 bits
      - expected boundary beats in order
+   * - ``last_read.hex``
+     - 32 bits
+     - for each descriptor, the index of the latest earlier TU whose samples lie in its reference
+       lines (intra other than CCLM, and the MIP boundary), else all ones
 
 A file whose count is zero holds one word of zeros so that it can still be read. Each picture's
 batch of writes ends with a write of 1 to ``COMMIT``. The model refuses a PICTURE descriptor
@@ -70,12 +74,26 @@ Figures
 
 ``samples_per_cycle`` is the number of reconstructed samples divided by the ``core_clk`` cycles from
 the first descriptor transfer to the last reconstruction transfer, with ``recon`` and ``bound``
-always ready. ``dependent_4x4_cycles`` is measured on a chain of 4x4 luma blocks in which each block
-reads its predecessor's samples: the cycles between the first reconstruction beats of the first
-and the last block, divided by the number of blocks less one. The sustained goal is 2.82 samples
-per cycle (8K at 60 frames per second at 1.06 GHz) and the loop bound is 8 cycles. The ``workload``
-run fails when its figure is below the goal, and the ``dependent`` run when its figure is above the
-bound.
+always ready. The sustained goal is 2.82 samples per cycle (8K at 60 frames per second at
+1.06 GHz), and the ``workload`` run fails when its figure is below it.
+
+The loop bound of 8 cycles is checked on every dependent 4x4 luma block of a chain, a run of luma
+4x4 TUs of one source with no other luma TU between them. A block counts the cycles to its own
+first recon beat from that of the TU it reads last (``last_read.hex``), or of the block before it
+when that one is later. In decoding order the block at (0,8) reads (4,4) last, for example, and is
+counted from (12,4), so that no step holds the time of other luma blocks. Blocks that read no
+earlier TU are left out, and so are blocks with chroma TUs between them and the block before,
+whose chroma the plan budgets on its own, and blocks after a CTU boundary that do not read the
+block before. A run fails when any block takes more than 8 cycles, and each case prints how many
+blocks took how many cycles.
+
+The ``dependent`` run plays every chain, so its ``max_dependent_4x4_cycles`` is the worst block of
+the bench and ``mean_dependent_4x4_cycles`` the mean over the same blocks. The chains are a column
+of blocks each reading only the one before (``dependent``), one 64x64 luma area of a dual tree in
+decoding order, coded and with three in ten blocks below the top row on reference line 1 or 3
+(``dependent_area``), and 4x4 MIP luma over two CTUs of 64 in a single tree (``mip_single``) and a
+dual tree (``mip``), all at full rate with the MIP stand-in at the integration limit. The ``mip``
+run checks its own case again and prints ``max_dependent_mip_4x4_cycles``.
 
 Runs
 ----
@@ -95,14 +113,14 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
      - ``workload``
      - every beat, ``samples_per_cycle``
    * - ``dependent``
-     - ``dependent``
-     - every beat, ``dependent_4x4_cycles``
+     - ``dependent``, ``dependent_area``, ``mip_single``, ``mip``
+     - every beat, the loop bound on every dependent 4x4 block, ``max_dependent_4x4_cycles``
    * - ``all4x4_dual``, ``all4x4_single``, ``linebuf_edge``
      - the case of the same name
      - every beat
    * - ``mip``
      - ``mip``, then ``mip_gaps`` with early and late MIP answers
-     - every beat, the MIP loop figures (on ``mip`` only)
+     - every beat, ``mip_samples_per_cycle`` and the loop bound (on ``mip`` only)
    * - ``angular``
      - ``angular``, ``isp_lines``
      - every beat
@@ -252,17 +270,18 @@ figures and counts below come from the mutant runs of the bench.
        job waits while a walk runs. Jobs start up to a cycle later (14,037 instead of 14,013
        cycles for ``workload``) with the same samples.
    * - ``flight_started`` stuck at 1 in ``second_valid`` of ``ipred_refbuild``
-     - The early start of a dependent 4x4 is lost. ``dependent_4x4_cycles`` goes from 7.00 to
-       8.00, which is still within the bound of 8, and every beat is the same.
+     - The early start of a dependent 4x4 is lost. The chain of the ``dependent`` case goes from
+       7.00 to 8.00 cycles a block, which is still within the bound of 8, and every beat is the
+       same.
    * - bit 0 of ``log2_width`` of flight slot 1 in ``ipred_refbuild`` inverted
      - The width is read only for the early start, which needs a producer of two beats (width
        and height logs adding up to 4). The inverted bit moves that sum by one, so a two-beat
        producer in slot 1 loses its early start, and a four-beat one (8x4, 2x16 or 32x1) is
        offered early in the cycle of its first beat. That offer falls in the next cycle, because
        the start of a write-back shows only on its first beat, and the angular unit takes a job
-       no sooner than the cycle after the offer, so it never takes it. ``dependent_4x4_cycles``
-       goes from 7.00 to 7.13 (about one producer in eight sits in slot 1) and ``workload`` from
-       14,013 to 14,016 cycles, with every beat the same.
+       no sooner than the cycle after the offer, so it never takes it. The chain of the
+       ``dependent`` case goes from 7.00 to 7.13 cycles a block (about one producer in eight sits
+       in slot 1) and ``workload`` from 14,013 to 14,016 cycles, with every beat the same.
    * - bit 5 of the zero that ``u_top_window`` of ``ipred_angular`` reads past the end of its
        204 entries
      - One window position past entry 203 then reads 32 instead of 0. On the main side,
@@ -328,8 +347,12 @@ it.
 Angular lanes whose PDPC weight is zero may point past the end of the 11-sample side window. Such a
 lane picks no sample and reads zero, which is never used, so no test can see a fault in that pick.
 
-The ``dependent`` run holds its figure only to the bound of 8 cycles, so a design that loses the
-early start of some or all dependent 4x4 blocks (7.13 or 8.00 cycles) still passes.
+The ``dependent`` case holds its blocks only to the bound of 8 cycles, so a design that loses the
+early start of some or all of them (7.13 or 8.00 cycles a block) still passes it.
+
+The loop bound does not reach a luma block with chroma TUs just before it, which is the first
+block of every 8x8 area in a single tree, nor the first block of a CTU. Such a block could be slow
+without failing a run.
 
 The late-commit checks of the ``registers`` run watch the ports for 400 cycles, so a block that
 started a picture without a commit only after a longer wait would pass. A core reset after the

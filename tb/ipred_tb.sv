@@ -34,6 +34,10 @@ module ipred_tb;
   localparam logic [1:0] SOURCE_INTRA = 2'd0;
   localparam logic [1:0] SOURCE_MIP = 2'd1;
 
+  // last_read.hex words that name no TU
+  localparam logic [31:0] NO_READ = 32'hFFFF_FFFF;
+  localparam logic [31:0] NOT_LOADED = 32'hFFFF_FFFE;
+
   // clocks and resets
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -234,6 +238,7 @@ module ipred_tb;
   logic [31:0] counts [8];
   logic [63:0] ahb_list [AHB_DEPTH];
   int tu_first_beat [DESC_DEPTH];
+  logic [31:0] last_read [DESC_DEPTH];
   int case_tus = 0;
   int case_mip_blocks = 0;
   int first_picture_beats = 0;
@@ -601,7 +606,7 @@ module ipred_tb;
   // case files and the facts the runs take from the descriptors
   task automatic load_case(input string name);
     string directory;
-    string files [7];
+    string files [8];
     int handle;
     int sizes [8];
     int recon_beats;
@@ -615,7 +620,7 @@ module ipred_tb;
 
     case_name = name;
     directory = {case_dir, "/", name};
-    files = '{"counts", "ahb", "desc", "resid", "xpred", "recon", "bound"};
+    files = '{"counts", "ahb", "desc", "resid", "xpred", "recon", "bound", "last_read"};
     foreach (files[i]) begin
       handle = $fopen({directory, "/", files[i], ".hex"}, "r");
       if (handle == 0) begin
@@ -654,6 +659,10 @@ module ipred_tb;
     $readmemh({directory, "/xpred.hex"}, xpred_source.beats);
     $readmemh({directory, "/recon.hex"}, recon_sink.expected);
     $readmemh({directory, "/bound.hex"}, bound_sink.expected);
+    for (int i = 0; i < int'(counts[1]); i++) begin
+      last_read[i] = NOT_LOADED;
+    end
+    $readmemh({directory, "/last_read.hex"}, last_read);
 
     // beat totals from the descriptors against the counts
     recon_beats = 0;
@@ -677,6 +686,10 @@ module ipred_tb;
           size = ahb_list[write_index][31:0] & SIZE_MASK;
         end
         write_index++;
+      end
+      if (last_read[i] == NOT_LOADED || (last_read[i] != NO_READ && last_read[i] >= 32'(i))) begin
+        abort($sformatf("case %s: last_read.hex gives 0x%08h for descriptor %0d", name, last_read[i], i));
+        return;
       end
       case (kind_of(descriptor))
         KIND_PICTURE: begin
@@ -990,48 +1003,103 @@ module ipred_tb;
     return real'(counts[6]) / real'(last - first);
   endfunction
 
-  // The chain is the longest run of luma 4x4 TUs of one source with no other luma TU between
-  // them; chroma TUs and CTU descriptors may lie inside it, a picture boundary ends it. The figure
-  // is the cycles between the first recon beats of its first and last TU per step of the chain.
-  task automatic dependent_cycles(input logic [1:0] source, output real cycles, output int blocks);
-    int best_first;
-    int best_last;
-    int best_length;
-    int run_first;
-    int run_last;
-    int run_length;
-    best_length = 0;
-    run_length = 0;
-    best_first = 0;
-    best_last = 0;
-    run_first = 0;
-    run_last = 0;
+  // A chain is a run of luma 4x4 TUs of one source with no other luma TU between them. Chroma TUs
+  // and CTU descriptors may lie inside it, and a picture boundary ends it. A block of the chain
+  // counts the cycles to its own first recon beat from that of the TU it reads last, or of the
+  // block before it when that one is later, so that the step holds no other luma block's work.
+  // Blocks that read no earlier TU are left out. So are blocks with chroma TUs between them and
+  // the block before, because the plan budgets the chroma time on its own, and blocks after a CTU
+  // boundary that do not read the block before.
+  localparam int LOOP_BOUND = 8;
+  localparam int STEP_BINS = 64;
+
+  int loop_worst = 0;
+  int loop_blocks = 0;
+  longint loop_total = 0;
+
+  task automatic measure_chains(input logic [1:0] source);
+    int histogram [STEP_BINS + 1];
+    int previous;
+    bit ctu_between;
+    bit chroma_between;
+    int blocks;
+    int adjacent;
+    int over;
+    int worst;
+    int worst_index;
+    longint total;
+    string text;
+
+    foreach (histogram[i]) begin
+      histogram[i] = 0;
+    end
+    previous = -1;
+    ctu_between = 1'b0;
+    chroma_between = 1'b0;
+    blocks = 0;
+    adjacent = 0;
+    over = 0;
+    worst = -1;
+    worst_index = -1;
+    total = 0;
     for (int i = 0; i < int'(counts[1]); i++) begin
       automatic logic [63:0] descriptor = desc_source.beats[i];
       if (is_luma_4x4(descriptor, source)) begin
-        if (run_length == 0) begin
-          run_first = i;
+        automatic int producer = last_read[i] == NO_READ ? -1 : int'(last_read[i]);
+        if (previous >= 0 && producer >= 0 && !chroma_between && (!ctu_between || producer == previous)) begin
+          automatic int start = producer > previous ? producer : previous;
+          automatic int cycles = int'(recon_sink.beat_cycle[tu_first_beat[i]]
+                                      - recon_sink.beat_cycle[tu_first_beat[start]]);
+          histogram[cycles < STEP_BINS ? cycles : STEP_BINS]++;
+          blocks++;
+          adjacent += int'(producer == previous);
+          total += cycles;
+          if (cycles > LOOP_BOUND) begin
+            over++;
+          end
+          if (cycles > worst) begin
+            worst = cycles;
+            worst_index = i;
+          end
         end
-        run_last = i;
-        run_length++;
-        if (run_length > best_length) begin
-          best_length = run_length;
-          best_first = run_first;
-          best_last = run_last;
-        end
+        previous = i;
+        ctu_between = 1'b0;
+        chroma_between = 1'b0;
+      end else if (kind_of(descriptor) == KIND_CTU) begin
+        ctu_between = 1'b1;
+      end else if (kind_of(descriptor) == KIND_TU && descriptor[59:58] != 2'd0) begin
+        chroma_between = 1'b1;
       end else if (kind_of(descriptor) == KIND_PICTURE || kind_of(descriptor) == KIND_END
                    || (kind_of(descriptor) == KIND_TU && descriptor[59:58] == 2'd0)) begin
-        run_length = 0;
+        previous = -1;
       end
     end
-    blocks = best_length;
-    cycles = 0.0;
-    if (best_length < 2) begin
-      fail($sformatf("case %s: no chain of two or more luma 4x4 TUs of source %0d", case_name, source));
+    if (blocks == 0) begin
+      fail($sformatf("case %s: no dependent luma 4x4 block of source %0d", case_name, source));
       return;
     end
-    cycles = real'(recon_sink.beat_cycle[tu_first_beat[best_last]] - recon_sink.beat_cycle[tu_first_beat[best_first]])
-             / real'(best_length - 1);
+
+    // cycles and blocks, from 64 on in the last bin
+    text = "";
+    foreach (histogram[i]) begin
+      if (histogram[i] > 0 && i == STEP_BINS) begin
+        text = {text, $sformatf(" %0d+:%0d", i, histogram[i])};
+      end else if (histogram[i] > 0) begin
+        text = {text, $sformatf(" %0d:%0d", i, histogram[i])};
+      end
+    end
+    $display("case %s: %0d dependent 4x4 blocks (%0d read the block before), mean %0.2f cycles, worst %0d at descriptor %0d (x %0d y %0d), cycles:blocks%s",
+             case_name, blocks, adjacent, real'(total) / real'(blocks), worst, worst_index,
+             4 * int'(desc_source.beats[worst_index][57:53]), 4 * int'(desc_source.beats[worst_index][52:48]), text);
+    if (over > 0) begin
+      fail($sformatf("case %s: %0d of %0d dependent 4x4 blocks take more than %0d cycles, the worst %0d (descriptor %0d)",
+                     case_name, over, blocks, LOOP_BOUND, worst, worst_index));
+    end
+    if (worst > loop_worst) begin
+      loop_worst = worst;
+    end
+    loop_blocks += blocks;
+    loop_total += total;
   endtask
 
   // runs
@@ -1054,9 +1122,8 @@ module ipred_tb;
     expected_active_size = 32'h0;
   endtask
 
-  // the goals of the workload rate and of the dependent loop
+  // the goal of the workload rate
   localparam real RATE_GOAL = 2.82;
-  localparam real LOOP_BOUND = 8.0;
 
   task automatic run_throughput(input string name, input string figure, input real goal = 0.0);
     real rate;
@@ -1068,27 +1135,30 @@ module ipred_tb;
     end
   endtask
 
-  task automatic run_dependent(input string name, input logic [1:0] source);
-    real cycles;
-    int blocks;
-    play_case(name);
-    dependent_cycles(source, cycles, blocks);
-    $display("chain of %0d luma 4x4 TUs", blocks);
-    $display("FIGURE dependent_4x4_cycles %0.2f", cycles);
-    if (cycles > LOOP_BOUND) begin
-      fail($sformatf("case %s: %0.2f cycles per dependent 4x4, above the bound of %0.0f", name, cycles,
-                     LOOP_BOUND));
+  // Every chain of the bench is played here, intra and MIP with the stand-in at its slowest, so
+  // that the loop figure is the worst over all of them.
+  task automatic run_dependent();
+    play_case("dependent");
+    measure_chains(SOURCE_INTRA);
+    play_case("dependent_area");
+    measure_chains(SOURCE_INTRA);
+    play_case("mip_single");
+    measure_chains(SOURCE_MIP);
+    play_case("mip");
+    measure_chains(SOURCE_MIP);
+    if (loop_blocks > 0) begin
+      $display("FIGURE max_dependent_4x4_cycles %0d", loop_worst);
+      $display("FIGURE mean_dependent_4x4_cycles %0.2f", real'(loop_total) / real'(loop_blocks));
     end
   endtask
 
   task automatic run_mip();
-    real cycles;
-    int blocks;
     play_case("mip");
     $display("FIGURE mip_samples_per_cycle %0.3f", samples_per_cycle());
-    dependent_cycles(SOURCE_MIP, cycles, blocks);
-    $display("chain of %0d luma 4x4 MIP TUs", blocks);
-    $display("FIGURE dependent_4x4_cycles %0.2f", cycles);
+    measure_chains(SOURCE_MIP);
+    if (loop_blocks > 0) begin
+      $display("FIGURE max_dependent_mip_4x4_cycles %0d", loop_worst);
+    end
 
     // MIP answers a cycle early and with random gaps, after the figures
     load_case("mip_gaps");
@@ -1508,7 +1578,7 @@ module ipred_tb;
     bring_up();
     case (test_name)
       "workload": run_throughput("workload", "samples_per_cycle", RATE_GOAL);
-      "dependent": run_dependent("dependent", SOURCE_INTRA);
+      "dependent": run_dependent();
       "all4x4_dual": run_throughput("all4x4_dual", "all4x4_samples_per_cycle");
       "mip": run_mip();
       "linebuf_edge", "all4x4_single": play_case(test_name);

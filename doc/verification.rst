@@ -410,9 +410,12 @@ fault in the reference builder that seed 1 did not show (a producer whose flight
 again before the replay left a build waiting for good, or let an angular job leave with stale
 samples). It is fixed, and the same sweep now passes, but the sweep is not part of the bench.
 
-A build that restarts in the very cycle that a flight slot is empty keeps that slot in its pending
-masks, so it could later wait on the new TU in that slot. No run has shown it, and no test forces
-it.
+The ``flight_restart`` and ``reset_corner`` cases meet their faults only through the cycle timing
+of the RTL they were found on (seeds picked by search, and a stale read that wins by a cycle or
+two). A change of timing could hide those faults again. The third hang pattern seen with restarted
+builds (an intra TU followed by a MIP TU, residuals after their descriptors, the MIP unit answering
+after one cycle) has no case, and no case reaches the 12-bit wrap of the neighbour stores' TU tag,
+which takes about 52,000 cycles.
 
 Angular lanes whose PDPC weight is zero may point past the end of the 11-sample side window. Such a
 lane picks no sample and reads zero, which is never used, so no test can see a fault in that pick.

@@ -502,8 +502,9 @@ module ipred_nbstore
 
   // ---------------------------------------------------------------------------
   // Macro schedule. Each macro takes one operation a cycle, registered at its
-  // pins: the rewrite of a right capture, the head write of its queue, a
-  // capture read, or a read of the builder, in that order. The builder's read
+  // pins: the rewrite of a right capture, a read of the builder, the head
+  // write of its queue, or a capture read, in that order, except that a queue
+  // of two or more entries writes ahead of the builder. The builder's read
   // data is registered after the macro; the captures use the macro output.
 
   logic [1:0]        pins_enable;
@@ -549,8 +550,6 @@ module ipred_nbstore
   write_t [1:0] head_word;
 
   always_comb begin
-    logic left_wanted;
-    logic right_wanted;
     for (int bank = 0; bank < 2; bank++) begin
       right_busy[bank] = right_write && right_bank == bank[0];
       head_word[bank] = queue[bank][queue_head[bank]];
@@ -563,27 +562,36 @@ module ipred_nbstore
                          && !(capture_busy && older(capture_tag, head_word[bank].tag));
     end
 
-    // a TU's captures wait for the older writes, and its own writes for them
-    left_wanted = event_pending && event_head.left && !left_done;
-    right_wanted = event_pending && event_head.right && !left_wanted;
-    left_go = left_wanted && clear[left_bank] && !capture_busy && !right_busy[left_bank];
-    right_go = right_wanted && clear == 2'b11 && !right_write;
-    event_pop = (left_go && !event_head.right) || right_go;
-
+    // A builder read goes ahead of a capture read, and of a queued write while
+    // the queue holds at most one entry. The build takes every producer still
+    // in flight from the bypass and tells a corner slot by its tag, so it needs
+    // none of those writes and does not wait behind them.
     for (int bank = 0; bank < 2; bank++) begin
-      event_read[bank] = (left_go && left_bank == bank[0]) || right_go;
-      head_write[bank] = head_ready[bank] && !right_busy[bank];
-      queue_pop[bank] = head_write[bank] && !(head_nh[bank] && head_word[bank].nv);
-      write_go[bank] = head_write[bank] || right_busy[bank];
-      read_free[bank] = !head_ready[bank] && !right_busy[bank] && !event_read[bank];
+      read_free[bank] = !right_busy[bank] && (!head_ready[bank] || queue_count[bank] < 3'd2);
     end
   end
 
   // Reads asked of both macros in one cycle are granted together, so that a
   // corner's unit and slot words are read in one state of the stores.
   always_comb begin
+    logic left_wanted;
+    logic right_wanted;
     for (int bank = 0; bank < 2; bank++) begin
       read_grant[bank] = read_request[bank] && read_free[bank] && (!read_request[1 - bank] || read_free[1 - bank]);
+    end
+
+    // a TU's captures wait for the older writes, and its own writes for them
+    left_wanted = event_pending && event_head.left && !left_done;
+    right_wanted = event_pending && event_head.right && !left_wanted;
+    left_go = left_wanted && clear[left_bank] && !capture_busy && !right_busy[left_bank] && !read_grant[left_bank];
+    right_go = right_wanted && clear == 2'b11 && !right_write && read_grant == 2'b00;
+    event_pop = (left_go && !event_head.right) || right_go;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      event_read[bank] = (left_go && left_bank == bank[0]) || right_go;
+      head_write[bank] = head_ready[bank] && !right_busy[bank] && !read_grant[bank];
+      queue_pop[bank] = head_write[bank] && !(head_nh[bank] && head_word[bank].nv);
+      write_go[bank] = head_write[bank] || right_busy[bank];
     end
   end
 

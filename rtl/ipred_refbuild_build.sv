@@ -1428,6 +1428,7 @@ module ipred_refbuild_build
   logic [7:0]  top_issue_payload;
   logic        top_issue_grant;
   logic        top_issue_go;
+  logic        top_issue_room;
   logic [4:0]  top_group;
   logic        top_line_read;
 
@@ -1512,13 +1513,15 @@ module ipred_refbuild_build
   // a line-buffer read for the first unit of each word, a store read for each unit
   assign top_line_read = top_issue_read && top_row < 0 && !top_line_loaded;
 
-  // requests and grants in blocks of their own, as the grants depend on the requests
+  // Requests and grants in blocks of their own, as the grants depend on the
+  // requests. A chain asks only while its queue has room, because a store
+  // read goes ahead of the store's own work and would otherwise hold it.
   always_comb begin
     top_store_request = '0;
     top_store_address = '0;
     top_line_request = 1'b0;
     top_line_word = top_line[13:5];
-    if (top_issue_valid && top_issue_read) begin
+    if (top_issue_valid && top_issue_read && top_issue_room) begin
       if (top_row < 0) begin
         top_line_request = top_line_read;
       end else begin
@@ -1669,6 +1672,7 @@ module ipred_refbuild_build
     .issue_payload   (top_issue_payload),
     .issue_grant     (top_issue_grant),
     .issue_go        (top_issue_go),
+    .issue_room      (top_issue_room),
     .next_payload    (top_next_payload),
     .arrive_data     (top_arrive_data),
     .corner_ready    (corner_finished),
@@ -1724,6 +1728,7 @@ module ipred_refbuild_build
   logic [7:0]  left_issue_payload;
   logic        left_issue_grant;
   logic        left_issue_go;
+  logic        left_issue_room;
 
   // A row group's unit depends on the group and the job alone, so the next
   // group's unit is worked out a cycle ahead and registered.
@@ -1796,7 +1801,7 @@ module ipred_refbuild_build
   always_comb begin
     left_store_request = '0;
     left_store_address = '0;
-    if (left_issue_valid && left_issue_read) begin
+    if (left_issue_valid && left_issue_read && left_issue_room) begin
       left_store_request[left_group[0]] = 1'b1;
       left_store_address[left_group[0]] = nv_address(cidx, left_group[4:0]);
     end
@@ -1897,6 +1902,7 @@ module ipred_refbuild_build
     .issue_payload   (left_issue_payload),
     .issue_grant     (left_issue_grant),
     .issue_go        (left_issue_go),
+    .issue_room      (left_issue_room),
     .next_payload    (left_next_payload),
     .arrive_data     (left_arrive_data),
     .corner_ready    (corner_finished),

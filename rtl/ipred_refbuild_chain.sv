@@ -26,6 +26,7 @@ module ipred_refbuild_chain (
   input  logic [7:0]      issue_payload,
   input  logic            issue_grant,
   output logic            issue_go,
+  output logic            issue_room,
 
   // read data, three cycles after the issue, and the payload of the read due in the next cycle
   output logic [7:0]      next_payload,
@@ -117,7 +118,8 @@ module ipred_refbuild_chain (
   logic  [2:0][1:0] arrival_slot;
   logic  [2:0]      arrival_valid;
 
-  assign issue_go = run && issue_valid && count != 3'd4 && (!issue_read || issue_grant);
+  assign issue_room = count != 3'd4;
+  assign issue_go = run && issue_valid && issue_room && (!issue_read || issue_grant);
 
   // The payload of an arriving read is shown a cycle ahead, so that the
   // builder registers its sample selects: the entry stays in the queue until

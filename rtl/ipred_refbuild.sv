@@ -614,6 +614,7 @@ module ipred_refbuild
   logic       job_blocked;
   logic [FLIGHT-1:0] job_overlap;
   logic [FLIGHT-1:0] job_older;
+  logic [FLIGHT-1:0] corner_hit;
 
   // lines of the job: the top row from the corner to refW, the left column from the corner to refH
   logic [2:0]        job_r;
@@ -677,6 +678,9 @@ module ipred_refbuild
                  && job_left_column < $signed({1'b0, flight_right[s]})
                  && job_top_row < $signed({1'b0, flight_bottom[s]}) && {1'b0, flight_top[s]} < job_bottom;
       job_overlap[s] = job_older[s] && flight_cidx[s] == candidate.cidx && (top_hit || left_hit);
+      corner_hit[s] = job_top_row >= 0 && job_left_column >= 0
+                      && 9'(flight_top[s]) <= job_top_row && job_top_row < $signed({1'b0, flight_bottom[s]})
+                      && 9'(flight_left[s]) <= job_left_column && job_left_column < $signed({1'b0, flight_right[s]});
       if (job_overlap[s]) begin
         // A producer whose write-back has started is taken from the bypass while its beats are in the
         // history. One that starts in this cycle has no beat there yet, so its flag is not needed.
@@ -754,6 +758,20 @@ module ipred_refbuild
     end
   end
 
+  // Whether a producer the build takes from the bypass holds the corner,
+  // registered with the start so that the build can ask for a corner from
+  // the stores in its setup cycle. A new build starts only when every
+  // overlapping producer is pending, so it takes the overlap ahead of the
+  // pending slots' count. A restart keeps the job's entries.
+  logic [FLIGHT-1:0] job_corner_hit;
+  logic              corner_pending;
+
+  always_ff @(posedge clk) begin
+    if (build_start) begin
+      corner_pending <= again ? (start_mask & job_corner_hit) != '0 : (job_overlap & corner_hit) != '0;
+    end
+  end
+
   // the places of the pending producers, on a gated clock
   logic latch_clock;
 
@@ -772,6 +790,7 @@ module ipred_refbuild
     latched_bottom <= pending_bottom;
     latched_top_end <= pending_top_end;
     latched_left_end <= pending_left_end;
+    job_corner_hit <= corner_hit;
   end
 
   // engine and array
@@ -1541,6 +1560,13 @@ module ipred_refbuild
     .left_count      (job.left_count),
     .corner_kind     (job.corner_kind),
     .corner_unused   (job_corner_unused),
+    .corner_pending  (corner_pending),
+    .next_clock      (job_clock),
+    .next_cidx       (candidate.cidx),
+    .next_x          (candidate.x),
+    .next_y          (candidate.y),
+    .next_corner_kind (candidate.corner_kind),
+    .next_corner_store (candidate.top_available[0] && !candidate_corner_unused),
     .corner_id       (job.corner_id),
     .smooth          (job.smooth),
     .line_position   (job_position),

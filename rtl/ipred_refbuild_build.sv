@@ -33,6 +33,13 @@ module ipred_refbuild_build
   input  logic [7:0]                 left_count,
   input  logic [2:0]                 corner_kind,
   input  logic                       corner_unused,
+  input  logic                       corner_pending,
+  input  logic                       next_clock,
+  input  logic [1:0]                 next_cidx,
+  input  logic [6:0]                 next_x,
+  input  logic [6:0]                 next_y,
+  input  logic [2:0]                 next_corner_kind,
+  input  logic                       next_corner_store,
   input  logic [11:0]                corner_id,
   input  logic                       smooth,
   input  logic [13:0]                line_position,
@@ -1167,16 +1174,41 @@ module ipred_refbuild_build
   logic          corner_nh;
   logic [5:0]    slot_address;
 
-  assign corner_group = x[6:2];
-  assign corner_row_group = (corner_kind == CORNER_NV_UNIT) ? 5'((y - 7'd1) >> 2) : y[6:2] - 5'd1;
   assign corner_line_word = corner_line[13:5];
 
-  // The corner is read only while running, so its decodes are registered in
-  // the setup cycle, away from the job's wide fanout.
+  // The corner's words and kind are registered on the job's clock from the
+  // next job's place, and its other decodes in the setup cycle, away from the
+  // job's wide fanout. A corner in the stores is asked for in the setup cycle
+  // already, unless a pending producer holds it.
   logic       running_luma;
   logic [2:0] corner_r;
   logic [1:0] corner_row;
   logic [9:0] corner_latch_value;
+  logic       corner_store;
+  logic       first_live_ask;
+  logic       first_slot_ask;
+
+  assign corner_group = next_x[6:2];
+  assign corner_row_group = (next_corner_kind == CORNER_NV_UNIT) ? 5'((next_y - 7'd1) >> 2) : next_y[6:2] - 5'd1;
+
+  always_ff @(posedge next_clock) begin
+    corner_store <= next_corner_store && next_corner_kind != CORNER_ABOVE;
+    corner_two <= next_corner_kind == CORNER_NOTCH_R || next_corner_kind == CORNER_NOTCH_L;
+    corner_above <= next_corner_kind == CORNER_ABOVE;
+    corner_nv <= next_corner_kind == CORNER_NV_UNIT;
+    corner_nh <= next_corner_kind == CORNER_NH_UNIT || next_corner_kind == CORNER_NOTCH_R;
+    if (next_corner_kind == CORNER_NOTCH_L || next_corner_kind == CORNER_NV_UNIT) begin
+      live_bank <= corner_row_group[0];
+      live_address <= nv_address(next_cidx, corner_row_group);
+      same_bank <= corner_row_group[0] == corner_group[0];
+    end else begin
+      live_bank <= !corner_group[0];
+      live_address <= nh_address(next_cidx, corner_group - 5'd1);
+      same_bank <= 1'b0;
+    end
+    slot_bank <= corner_group[0];
+    slot_address <= nh_address(next_cidx, corner_group);
+  end
 
   always_ff @(posedge clk) begin
     if (setup_corner) begin
@@ -1184,28 +1216,21 @@ module ipred_refbuild_build
       corner_r <= r;
       corner_row <= y[1:0] - 2'd1;
       corner_latch_value <= corner_latch;
-      corner_needed <= top_available[0] && !pending_at(left_column, top_row) && !corner_unused;
-      corner_two <= corner_kind == CORNER_NOTCH_R || corner_kind == CORNER_NOTCH_L;
-      corner_above <= corner_kind == CORNER_ABOVE;
-      corner_nv <= corner_kind == CORNER_NV_UNIT;
-      corner_nh <= corner_kind == CORNER_NH_UNIT || corner_kind == CORNER_NOTCH_R;
+      corner_needed <= top_available[0] && !corner_pending && !corner_unused;
       corner_from_latch <= corner_kind == CORNER_ABOVE && x == 7'd0 && corner_latched;
-      if (corner_kind == CORNER_NOTCH_L || corner_kind == CORNER_NV_UNIT) begin
-        live_bank <= corner_row_group[0];
-        live_address <= nv_address(cidx, corner_row_group);
-        same_bank <= corner_row_group[0] == corner_group[0];
-      end else begin
-        live_bank <= !corner_group[0];
-        live_address <= nh_address(cidx, corner_group - 5'd1);
-        same_bank <= 1'b0;
-      end
-      slot_bank <= corner_group[0];
-      slot_address <= nh_address(cidx, corner_group);
     end
   end
-  assign live_ask = running && corner_state == CORNER_LIVE && corner_needed && !corner_from_latch && !live_sent;
-  assign slot_ask = running && corner_state == CORNER_LIVE && corner_needed && corner_two && !slot_sent
-                    && !(same_bank && !live_sent);
+
+  // the builder's registered flag agrees with the pending producers
+  assert property (@(posedge clk) disable iff (rst) setup_corner |-> corner_pending == pending_at(left_column, top_row));
+
+  assign first_live_ask = setup_corner && corner_store && !corner_pending;
+  assign first_slot_ask = first_live_ask && corner_two && !same_bank;
+  assign live_ask = first_live_ask
+                    || (running && corner_state == CORNER_LIVE && corner_needed && !corner_from_latch && !live_sent);
+  assign slot_ask = first_slot_ask
+                    || (running && corner_state == CORNER_LIVE && corner_needed && corner_two && !slot_sent
+                        && !(same_bank && !live_sent));
 
   always_comb begin
     corner_store_request = '0;
@@ -1312,8 +1337,8 @@ module ipred_refbuild_build
     slot_wait_next = slot_wait;
     if (rst || setup_corner) begin
       corner_state_next = rst ? CORNER_IDLE : CORNER_LIVE;
-      live_wait_next = 1'b0;
-      slot_wait_next = 1'b0;
+      live_wait_next = !rst && live_grant;
+      slot_wait_next = !rst && slot_grant;
     end else if (running) begin
       case (corner_state)
         CORNER_LIVE: begin
@@ -1340,8 +1365,8 @@ module ipred_refbuild_build
     live_wait <= live_wait_next;
     slot_wait <= slot_wait_next;
     if (rst || setup_corner) begin
-      live_sent <= 1'b0;
-      slot_sent <= 1'b0;
+      live_sent <= !rst && live_grant;
+      slot_sent <= !rst && slot_grant;
     end else if (running) begin
       case (corner_state)
         CORNER_LIVE: begin

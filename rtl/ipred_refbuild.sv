@@ -1544,6 +1544,7 @@ module ipred_refbuild
     .rst             (rst),
     .test_enable     (test_enable),
     .start           (build_start),
+    .angular         (job.build == BUILD_ANGULAR),
     .cidx            (job.cidx),
     .x               (job.x),
     .y               (job.y),

@@ -17,6 +17,7 @@ module ipred_refbuild_build
 
   // job, parameters held from the cycle after start to done
   input  logic                       start,
+  input  logic                       angular,
   input  logic [1:0]                 cidx,
   input  logic [6:0]                 x,
   input  logic [6:0]                 y,
@@ -195,12 +196,11 @@ module ipred_refbuild_build
   // state
   logic top_idle;
   logic left_idle;
+  logic top_finishing;
+  logic left_finishing;
   logic corner_finished;
   logic top_issued;
   logic left_issued;
-
-  // done is raised for one cycle, in which the job may already transfer
-  assign done = running && top_issued && left_issued && top_idle && left_idle && corner_finished && finish;
 
   state_t state_next;
 
@@ -761,6 +761,15 @@ module ipred_refbuild_build
   logic [1:0]       defer_ok;
   logic             left1_pending;
   logic             lead_pending;
+
+  // Done is raised for one cycle, in which the job may already transfer. For
+  // an angular job a chain whose last unit leaves now counts as idle: its
+  // write is held a cycle, and the predictor takes the job no earlier than
+  // the cycle after the offer, when that write is in the array's next state.
+  // A line with a deferred run waits, as the run fires through the same port
+  // in the cycle after done.
+  assign done = running && top_issued && left_issued && (top_idle || (angular && top_finishing && !build_run[0].valid))
+                && (left_idle || (angular && left_finishing && !build_run[1].valid)) && corner_finished && finish;
 
   // A run is written in one go: its span from the first entry's lane fits two
   // blocks of eight, so it ends before its first block's start plus 15. One
@@ -1731,7 +1740,8 @@ module ipred_refbuild_build
     .processed       (top_processed),
     .processed_first (top_processed_first),
     .processed_value (top_processed_value),
-    .idle            (top_idle)
+    .idle            (top_idle),
+    .finishing       (top_finishing)
   );
 
   assign top_chain_write = '{valid: top_write_valid, first: top_write_first, count: top_write_count, stop: '0,
@@ -1961,7 +1971,8 @@ module ipred_refbuild_build
     .processed       (left_processed),
     .processed_first (left_processed_first),
     .processed_value (left_processed_value),
-    .idle            (left_idle)
+    .idle            (left_idle),
+    .finishing       (left_finishing)
   );
 
   assign left_chain_write = '{valid: left_write_valid, first: left_write_first, count: left_write_count, stop: '0,

@@ -77,7 +77,8 @@ module ipred_refbuild_chain (
   output logic [7:0]      processed_first,
   output logic [9:0]      processed_value,
 
-  output logic            idle
+  output logic            idle,
+  output logic            finishing
 );
 
   // unit kinds
@@ -380,6 +381,25 @@ module ipred_refbuild_chain (
   assign processed_first = unit.first;
   assign processed_value = unit_values[0];
   assign idle = count == 3'd0 && in_flight == 3'd0 && !held_valid && !filter_valid;
+
+  // The last unit leaves now with a write of its own, so the chain is idle
+  // from the next cycle. Only a unit whose samples have arrived or whose
+  // fill value is held counts, and whether a unit is on offer is taken from
+  // the issue's valid, so that neither the watches nor the store grant reach
+  // this flag.
+  logic last_known;
+
+  always_comb begin
+    case (unit.source)
+      SOURCE_LEFT1: last_known = left1_valid;
+      SOURCE_LEAD: last_known = lead_valid;
+      default: last_known = running_valid;
+    endcase
+    last_known = (unit.kind == KIND_FETCH && unit.arrived) || (unit.kind == KIND_FILL && last_known);
+  end
+
+  assign finishing = run && write_go && last_known && count == 3'd1 && !issue_valid && !unit_smoothed && !held_valid
+                     && !filter_valid && in_flight == 3'(arrival_valid[2]);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin

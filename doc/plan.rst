@@ -130,6 +130,16 @@ predictor reads one while the next TU's is built in the other. The measured loop
 relies on the angular unit taking a job no sooner than the cycle after it is offered (its decode
 cycle), which an assertion in ``ipred_refbuild`` checks; without that rule the loop would be 9.
 
+The builder has one build engine, and the next job's build starts when the build before it is
+done. In a Z-ordered area of 4x4 blocks nearly every build also reads the neighbour stores for its
+corner or for the samples above, so the loop holds only while such a build is done about 7 cycles
+after its start. Three rules keep it there. A build asks for a corner in the stores already in its
+setup cycle, from a flag, registered as the build starts, that tells whether a producer in flight
+holds the corner. The stores serve a read of the builder ahead of a capture read, and ahead of a
+queued write while the queue holds at most one entry, because the build takes every producer still
+in flight from the bypass. An angular build is done in the cycle its last unit is written, since
+that write is in the array's next state by the cycle the predictor can first take the job.
+
 The angular unit decodes a job in two steps from its own copies of the job bus, so the job bus
 drives only a register and a compare. It takes a job in the cycle after the offer when the bus has
 shown the same job for the two cycles before the offer. A job that reaches the bus in the cycle it
@@ -208,14 +218,12 @@ job whose lines are available in full reads no corner, which its boundary does n
 top line starts at the first unit. The array is released in the cycle after the last boundary beat
 is loaded.
 
-The bench's ``mip`` run measures 7.88 cycles a block with its MIP unit at X = 2. The figure was
-8.01 while a MIP build had to end a cycle before the first beat, and then 126 of the 256 blocks
-that read their predecessor took 8 cycles (most of them the second block of a quad, whose top line
-comes from the store). Now 207 of them take 7 cycles and 49 take 8, since their store read waits
-behind the write-back writes and the build ends after the first beat. Blocks that do not read
-their predecessor mostly take 4 to 6 cycles. The chain covers two CTUs, and the step between them
-takes 797 cycles for the chroma TUs of the first CTU, the CTU copy and the region start of the
-second. Without that step the MIP blocks average 6.34 cycles (6.46 before).
+The bench's ``mip`` run measures 7.77 cycles a block with its MIP unit at X = 2. All 256 blocks
+that read their predecessor take 7 cycles, including the second block of each quad, whose top line
+comes from the store. Blocks that do not read their predecessor take 4 to 7 cycles. The chain
+covers two CTUs, and the step between them takes 796 cycles for the chroma TUs of the first CTU,
+the CTU copy and the region start of the second. Without that step the MIP blocks average 6.22
+cycles.
 
 An all-MIP 4x4 area at 7 cycles a block runs below 2.82 samples per cycle. Reaching X + 4 would
 need the array select to feed the output skid buffer directly, without the boundary register, and

@@ -17,6 +17,7 @@ module ipred_refbuild_build
 
   // job, parameters held from the cycle after start to done
   input  logic                       start,
+  input  logic                       angular,
   input  logic [1:0]                 cidx,
   input  logic [6:0]                 x,
   input  logic [6:0]                 y,
@@ -33,6 +34,13 @@ module ipred_refbuild_build
   input  logic [7:0]                 left_count,
   input  logic [2:0]                 corner_kind,
   input  logic                       corner_unused,
+  input  logic                       corner_pending,
+  input  logic                       next_clock,
+  input  logic [1:0]                 next_cidx,
+  input  logic [6:0]                 next_x,
+  input  logic [6:0]                 next_y,
+  input  logic [2:0]                 next_corner_kind,
+  input  logic                       next_corner_store,
   input  logic [11:0]                corner_id,
   input  logic                       smooth,
   input  logic [13:0]                line_position,
@@ -188,12 +196,11 @@ module ipred_refbuild_build
   // state
   logic top_idle;
   logic left_idle;
+  logic top_finishing;
+  logic left_finishing;
   logic corner_finished;
   logic top_issued;
   logic left_issued;
-
-  // done is raised for one cycle, in which the job may already transfer
-  assign done = running && top_issued && left_issued && top_idle && left_idle && corner_finished && finish;
 
   state_t state_next;
 
@@ -755,6 +762,15 @@ module ipred_refbuild_build
   logic             left1_pending;
   logic             lead_pending;
 
+  // Done is raised for one cycle, in which the job may already transfer. For
+  // an angular job a chain whose last unit leaves now counts as idle: its
+  // write is held a cycle, and the predictor takes the job no earlier than
+  // the cycle after the offer, when that write is in the array's next state.
+  // A line with a deferred run waits, as the run fires through the same port
+  // in the cycle after done.
+  assign done = running && top_issued && left_issued && (top_idle || (angular && top_finishing && !build_run[0].valid))
+                && (left_idle || (angular && left_finishing && !build_run[1].valid)) && corner_finished && finish;
+
   // A run is written in one go: its span from the first entry's lane fits two
   // blocks of eight, so it ends before its first block's start plus 15. One
   // unit always fits.
@@ -1167,16 +1183,41 @@ module ipred_refbuild_build
   logic          corner_nh;
   logic [5:0]    slot_address;
 
-  assign corner_group = x[6:2];
-  assign corner_row_group = (corner_kind == CORNER_NV_UNIT) ? 5'((y - 7'd1) >> 2) : y[6:2] - 5'd1;
   assign corner_line_word = corner_line[13:5];
 
-  // The corner is read only while running, so its decodes are registered in
-  // the setup cycle, away from the job's wide fanout.
+  // The corner's words and kind are registered on the job's clock from the
+  // next job's place, and its other decodes in the setup cycle, away from the
+  // job's wide fanout. A corner in the stores is asked for in the setup cycle
+  // already, unless a pending producer holds it.
   logic       running_luma;
   logic [2:0] corner_r;
   logic [1:0] corner_row;
   logic [9:0] corner_latch_value;
+  logic       corner_store;
+  logic       first_live_ask;
+  logic       first_slot_ask;
+
+  assign corner_group = next_x[6:2];
+  assign corner_row_group = (next_corner_kind == CORNER_NV_UNIT) ? 5'((next_y - 7'd1) >> 2) : next_y[6:2] - 5'd1;
+
+  always_ff @(posedge next_clock) begin
+    corner_store <= next_corner_store && next_corner_kind != CORNER_ABOVE;
+    corner_two <= next_corner_kind == CORNER_NOTCH_R || next_corner_kind == CORNER_NOTCH_L;
+    corner_above <= next_corner_kind == CORNER_ABOVE;
+    corner_nv <= next_corner_kind == CORNER_NV_UNIT;
+    corner_nh <= next_corner_kind == CORNER_NH_UNIT || next_corner_kind == CORNER_NOTCH_R;
+    if (next_corner_kind == CORNER_NOTCH_L || next_corner_kind == CORNER_NV_UNIT) begin
+      live_bank <= corner_row_group[0];
+      live_address <= nv_address(next_cidx, corner_row_group);
+      same_bank <= corner_row_group[0] == corner_group[0];
+    end else begin
+      live_bank <= !corner_group[0];
+      live_address <= nh_address(next_cidx, corner_group - 5'd1);
+      same_bank <= 1'b0;
+    end
+    slot_bank <= corner_group[0];
+    slot_address <= nh_address(next_cidx, corner_group);
+  end
 
   always_ff @(posedge clk) begin
     if (setup_corner) begin
@@ -1184,28 +1225,21 @@ module ipred_refbuild_build
       corner_r <= r;
       corner_row <= y[1:0] - 2'd1;
       corner_latch_value <= corner_latch;
-      corner_needed <= top_available[0] && !pending_at(left_column, top_row) && !corner_unused;
-      corner_two <= corner_kind == CORNER_NOTCH_R || corner_kind == CORNER_NOTCH_L;
-      corner_above <= corner_kind == CORNER_ABOVE;
-      corner_nv <= corner_kind == CORNER_NV_UNIT;
-      corner_nh <= corner_kind == CORNER_NH_UNIT || corner_kind == CORNER_NOTCH_R;
+      corner_needed <= top_available[0] && !corner_pending && !corner_unused;
       corner_from_latch <= corner_kind == CORNER_ABOVE && x == 7'd0 && corner_latched;
-      if (corner_kind == CORNER_NOTCH_L || corner_kind == CORNER_NV_UNIT) begin
-        live_bank <= corner_row_group[0];
-        live_address <= nv_address(cidx, corner_row_group);
-        same_bank <= corner_row_group[0] == corner_group[0];
-      end else begin
-        live_bank <= !corner_group[0];
-        live_address <= nh_address(cidx, corner_group - 5'd1);
-        same_bank <= 1'b0;
-      end
-      slot_bank <= corner_group[0];
-      slot_address <= nh_address(cidx, corner_group);
     end
   end
-  assign live_ask = running && corner_state == CORNER_LIVE && corner_needed && !corner_from_latch && !live_sent;
-  assign slot_ask = running && corner_state == CORNER_LIVE && corner_needed && corner_two && !slot_sent
-                    && !(same_bank && !live_sent);
+
+  // the builder's registered flag agrees with the pending producers
+  assert property (@(posedge clk) disable iff (rst) setup_corner |-> corner_pending == pending_at(left_column, top_row));
+
+  assign first_live_ask = setup_corner && corner_store && !corner_pending;
+  assign first_slot_ask = first_live_ask && corner_two && !same_bank;
+  assign live_ask = first_live_ask
+                    || (running && corner_state == CORNER_LIVE && corner_needed && !corner_from_latch && !live_sent);
+  assign slot_ask = first_slot_ask
+                    || (running && corner_state == CORNER_LIVE && corner_needed && corner_two && !slot_sent
+                        && !(same_bank && !live_sent));
 
   always_comb begin
     corner_store_request = '0;
@@ -1312,8 +1346,8 @@ module ipred_refbuild_build
     slot_wait_next = slot_wait;
     if (rst || setup_corner) begin
       corner_state_next = rst ? CORNER_IDLE : CORNER_LIVE;
-      live_wait_next = 1'b0;
-      slot_wait_next = 1'b0;
+      live_wait_next = !rst && live_grant;
+      slot_wait_next = !rst && slot_grant;
     end else if (running) begin
       case (corner_state)
         CORNER_LIVE: begin
@@ -1340,8 +1374,8 @@ module ipred_refbuild_build
     live_wait <= live_wait_next;
     slot_wait <= slot_wait_next;
     if (rst || setup_corner) begin
-      live_sent <= 1'b0;
-      slot_sent <= 1'b0;
+      live_sent <= !rst && live_grant;
+      slot_sent <= !rst && slot_grant;
     end else if (running) begin
       case (corner_state)
         CORNER_LIVE: begin
@@ -1428,6 +1462,7 @@ module ipred_refbuild_build
   logic [7:0]  top_issue_payload;
   logic        top_issue_grant;
   logic        top_issue_go;
+  logic        top_issue_room;
   logic [4:0]  top_group;
   logic        top_line_read;
 
@@ -1512,13 +1547,15 @@ module ipred_refbuild_build
   // a line-buffer read for the first unit of each word, a store read for each unit
   assign top_line_read = top_issue_read && top_row < 0 && !top_line_loaded;
 
-  // requests and grants in blocks of their own, as the grants depend on the requests
+  // Requests and grants in blocks of their own, as the grants depend on the
+  // requests. A chain asks only while its queue has room, because a store
+  // read goes ahead of the store's own work and would otherwise hold it.
   always_comb begin
     top_store_request = '0;
     top_store_address = '0;
     top_line_request = 1'b0;
     top_line_word = top_line[13:5];
-    if (top_issue_valid && top_issue_read) begin
+    if (top_issue_valid && top_issue_read && top_issue_room) begin
       if (top_row < 0) begin
         top_line_request = top_line_read;
       end else begin
@@ -1688,6 +1725,7 @@ module ipred_refbuild_build
     .issue_payload   (top_issue_payload),
     .issue_grant     (top_issue_grant),
     .issue_go        (top_issue_go),
+    .issue_room      (top_issue_room),
     .next_payload    (top_next_payload),
     .arrive_data     (top_arrive_data),
     .corner_ready    (corner_finished),
@@ -1721,7 +1759,8 @@ module ipred_refbuild_build
     .processed       (top_processed),
     .processed_first (top_processed_first),
     .processed_value (top_processed_value),
-    .idle            (top_idle)
+    .idle            (top_idle),
+    .finishing       (top_finishing)
   );
 
   assign top_chain_write = '{valid: top_write_valid, first: top_write_first, count: top_write_count, stop: '0,
@@ -1743,6 +1782,7 @@ module ipred_refbuild_build
   logic [7:0]  left_issue_payload;
   logic        left_issue_grant;
   logic        left_issue_go;
+  logic        left_issue_room;
 
   // A row group's unit depends on the group and the job alone, so the next
   // group's unit is worked out a cycle ahead and registered.
@@ -1815,7 +1855,7 @@ module ipred_refbuild_build
   always_comb begin
     left_store_request = '0;
     left_store_address = '0;
-    if (left_issue_valid && left_issue_read) begin
+    if (left_issue_valid && left_issue_read && left_issue_room) begin
       left_store_request[left_group[0]] = 1'b1;
       left_store_address[left_group[0]] = nv_address(cidx, left_group[4:0]);
     end
@@ -1916,6 +1956,7 @@ module ipred_refbuild_build
     .issue_payload   (left_issue_payload),
     .issue_grant     (left_issue_grant),
     .issue_go        (left_issue_go),
+    .issue_room      (left_issue_room),
     .next_payload    (left_next_payload),
     .arrive_data     (left_arrive_data),
     .corner_ready    (corner_finished),
@@ -1949,7 +1990,8 @@ module ipred_refbuild_build
     .processed       (left_processed),
     .processed_first (left_processed_first),
     .processed_value (left_processed_value),
-    .idle            (left_idle)
+    .idle            (left_idle),
+    .finishing       (left_finishing)
   );
 
   assign left_chain_write = '{valid: left_write_valid, first: left_write_first, count: left_write_count, stop: '0,

@@ -57,7 +57,7 @@ failing case, the fix that the plan now carries, and the bench run (``+test=NAME
      - high
      - The adder stage writes the clipped sum, with its substituted copies, straight into the next
        TU's reference array. No stage may be added between P1 and P5.
-     - ``dependent`` (``dependent_4x4_cycles``), ``workload`` and ``all4x4_dual``
+     - ``dependent`` (``max_dependent_4x4_cycles``), ``workload`` and ``all4x4_dual``
        (``samples_per_cycle``)
    * - R6
      - With scan flops that have no reset pin, reset would act only after the synchronizer: with

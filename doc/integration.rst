@@ -11,9 +11,8 @@ The MIP unit takes the boundary of a MIP block from ``bound`` and must return th
 beat on ``xpred`` within 2 ``core_clk`` cycles of the last boundary beat. Counted in clock edges at
 the ports, if the last boundary beat transfers on edge t, the first prediction beat must transfer on
 edge t + 2 at the latest, provided ``xpred_ready`` is high on that edge (boundary beat on edge 100,
-prediction beat on edge 102 or earlier). With the MIP unit at that limit, the bench's chain of
-dependent MIP 4x4 blocks takes 7.77 cycles a block, counting the chroma blocks that fall inside the
-chain (plan, Throughput). A slower MIP unit lowers the rate of MIP-heavy pictures further, it does
+prediction beat on edge 102 or earlier). With the MIP unit at that limit, no dependent MIP 4x4
+block of the bench takes more than 8 cycles (plan, Throughput). A slower MIP unit lowers the rate of MIP-heavy pictures further, it does
 not break them.
 
 The entropy decoder sends descriptors in decoding order and the inverse transform sends residuals

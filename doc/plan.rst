@@ -226,12 +226,12 @@ job whose lines are available in full reads no corner, which its boundary does n
 top line starts at the first unit. The array is released in the cycle after the last boundary beat
 is loaded.
 
-The bench's ``mip`` run measures 7.77 cycles a block with its MIP unit at X = 2. All 256 blocks
-that read their predecessor take 7 cycles, including the second block of each quad, whose top line
-comes from the store. Blocks that do not read their predecessor take 4 to 7 cycles. The chain
-covers two CTUs, and the step between them takes 796 cycles for the chroma TUs of the first CTU,
-the CTU copy and the region start of the second. Without that step the MIP blocks average 6.22
-cycles.
+The bench's ``dependent`` run times every block of its chains, each from the later of the block it
+reads last and the block before it in the chain (commit 1347e9e). The worst intra block takes 8
+cycles (``dependent_area``, one 64x64 luma area of 4x4 blocks in decoding order), and the worst
+MIP block 8 (``mip_single``) with the MIP unit at X = 2. In the ``mip`` case every block that reads
+its predecessor takes 7 cycles, including the second block of each quad, whose top line comes from
+the store, and blocks that do not read their predecessor take 4 to 7.
 
 An all-MIP 4x4 area at 7 cycles a block runs below 2.82 samples per cycle. Reaching X + 4 would
 need the array select to feed the output skid buffer directly, without the boundary register, and

@@ -101,7 +101,7 @@ Placement
 The eight macros form two rows along the south edge, 12 um apart, with LB0 to LB3 around the west
 channel and LB4 to LB7 around the east one. The macros left of a channel are mirrored (MY), so that
 the M4 pins of each facing pair point into the 16 um channel that holds its bank select. The
-positions below are those that the floorplan stage gave the netlist of commit eec2afa, the RTL freeze (lower left
+positions below are those that the floorplan stage gave the netlist of commit 1347e9e, the RTL freeze (lower left
 corner, die coordinates, um). The stage places the group from the core size, so the positions move
 with the synthesized area.
 
@@ -116,40 +116,40 @@ with the synthesized area.
    * - LB0
      - ``u_refbuild.u_linebuf.g_bank[0].u_sram.u_macro``
      - MY
-     - 103.044
+     - 103.476
      - 2.160
    * - LB1
      - ``u_refbuild.u_linebuf.g_bank[1].u_sram.u_macro``
      - R0
-     - 152.294
+     - 152.726
      - 2.160
    * - LB2
      - ``u_refbuild.u_linebuf.g_bank[2].u_sram.u_macro``
      - MY
-     - 103.044
+     - 103.476
      - 60.960
    * - LB3
      - ``u_refbuild.u_linebuf.g_bank[3].u_sram.u_macro``
      - R0
-     - 152.294
+     - 152.726
      - 60.960
    * - LB4
      - ``u_refbuild.u_linebuf.g_bank[4].u_sram.u_macro``
      - MY
-     - 185.544
+     - 185.976
      - 2.160
    * - LB5
      - ``u_refbuild.u_linebuf.g_bank[5].u_sram.u_macro``
      - R0
-     - 234.794
+     - 235.226
      - 2.160
    * - LB6
      - ``u_refbuild.u_linebuf.g_bank[6].u_sram.u_macro``
      - MY
-     - 185.544
+     - 185.976
      - 60.960
    * - LB7
      - ``u_refbuild.u_linebuf.g_bank[7].u_sram.u_macro``
      - R0
-     - 234.794
+     - 235.226
      - 60.960

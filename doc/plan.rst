@@ -300,13 +300,13 @@ The core is a rectangle 1.5 wide to 1 tall, sized so that the synthesized cells 
 (7,300 + 20,228) / 0.52 = 52,900 um2, which is 282 x 188 um. The floorplan stage computes the
 outline from the synthesized netlist's own area in the same way.
 
-The outline is fixed at the RTL freeze, commit eec2afa. For its netlist the floorplan stage found
-173,224 standard cells of 26,398.0 um2 (after it removes the synthesis buffers) and 13 macros of
-1,556.1 um2 each, 20,229.3 um2. The core area is (26,398.0 + 20,229.3) / 0.52 = 89,667.8 um2. A
-1.5:1 rectangle of that area is sqrt(89,667.8 x 1.5) = 366.7 um wide and 366.7 / 1.5 = 244.5 um
+The outline is fixed at the RTL freeze, commit 1347e9e. For its netlist the floorplan stage found
+174,518 standard cells of 26,582.3 um2 (after it removes the synthesis buffers) and 13 macros of
+1,556.1 um2 each, 20,229.3 um2. The core area is (26,582.3 + 20,229.3) / 0.52 = 90,022.3 um2. A
+1.5:1 rectangle of that area is sqrt(90,022.3 x 1.5) = 367.5 um wide and 367.5 / 1.5 = 245.0 um
 tall, which the stage rounds to whole steps of the placement grid (0.432 um across, one 0.54 um row
-down) as 366.768 x 244.620 um, at 51.97% utilization. The die adds 2.16 um on each side, 371.088 x
-248.940 um. The locked limits hold no outline. The floorplan stage computes it from the
+down) as 367.632 x 245.160 um, at 51.94% utilization. The die adds 2.16 um on each side, 371.952 x
+249.480 um. The locked limits hold no outline. The floorplan stage computes it from the
 netlist as above, and the project's floorplan check holds the utilization at the floorplan between
 50% and 54%.
 

@@ -8,8 +8,8 @@ set_propagated_clock [all_clocks]
 # The router stops after a bounded number of repair iterations, and violations that are left
 # are counted here and judged by the sign-off's DRC.
 set route_iterations 20
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal $signal_layers -clock M4-M7
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

@@ -162,10 +162,28 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - 200,077 cells, 56%, core 366.3 x 244.1 um
    * - r17 full pass of the frozen RTL (``r17_frozen_pass.rst``)
      - eec2afa
-     - placement, then in the clock tree
+     - placement; the pass ended with its session in the clock tree stage
      - -208
      - -421
      - -9.1 (placement, SS)
      - not run yet
      - not run yet
      - 201,516 cells, 56%, core 366.8 x 244.6 um
+   * - r18 frozen RTL through the clock tree and global route (``r18_frozen_clock_tree_route.rst``)
+     - 19b3406 (RTL of eec2afa)
+     - global route; the detailed route stopped at once on DRT-0509 and was restarted
+     - -208 placed, -273 after the tree, -1,437 on global-route parasitics
+     - -421 placed, -675 after the tree, -1,754 on global-route parasitics
+     - -96.2 after the tree (15,322 hold buffers), -347.9 on global-route parasitics
+     - 349 after 30 iterations
+     - not run
+     - 201,516 cells placed, 56%, 59% after the tree
+   * - r19 full pass of the repaired RTL (``r19_repaired_rtl_pass.rst``)
+     - 1347e9e
+     - placement, then the clock tree
+     - -219
+     - -518
+     - -11.0 (placement, SS)
+     - not run yet
+     - not run yet
+     - 203,004 cells, 56%, core 367.6 x 245.2 um

@@ -135,6 +135,14 @@ groups that follow are the build (-208 ps), the reconstruction stage (-199 ps), 
 (-199 ps) and port paths (-189 ps). The raw ``core_rst_n`` net to the reset synchronizer has a
 1,004 ps slew against the 320 ps limit (789 ps in r18), which the repair leaves alone.
 
-The four-state reset check passes on this synthesized netlist, all six parts.
+The four-state reset check passes on this synthesized netlist, all six parts. The early sign-off
+on the pass's global placement (``signoff run signoff/ipred.toml --early build/ipred/4_gpl.odb``)
+gives::
+
+    PASS  placement    2 of 2 items passed, 32 s
+    PASS  exceptions   3 of 3 items passed, 238 s
+    PASS  constrained  19 of 19 items passed, 238 s
+    PASS  sdc          23 of 23 items passed, 239 s
+    SIGNOFF PARTIAL ipred (not signed off): 5 passed
 
 Not run when this record was written: the stages after the clock tree, which the pass runs next.

@@ -180,10 +180,10 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - 201,516 cells placed, 56%, 59% after the tree
    * - r19 full pass of the repaired RTL (``r19_repaired_rtl_pass.rst``)
      - 1347e9e
-     - placement, then the clock tree
-     - -219
-     - -518
-     - -11.0 (placement, SS)
+     - clock tree, then in the global route
+     - -219 placed, -372 after the tree
+     - -518 placed, -1,011 after the tree
+     - -83.8 after the tree (14,051 hold buffers)
      - not run yet
      - not run yet
-     - 203,004 cells, 56%, core 367.6 x 245.2 um
+     - 203,004 cells placed, 56%, 59% after the tree, core 367.6 x 245.2 um

@@ -4,7 +4,7 @@ r19: the repaired RTL, bench and full pass
 Six faults of the frozen RTL (eec2afa) were repaired together and the RTL frozen again at commit
 1347e9e. Each repair has a case or a check that fails on the earlier RTL. This record gives those
 runs, the bench figures, and the full pass (``make signoff THREADS=8`` in a fresh clone of
-1347e9e), which had passed placement and was building the clock tree when the record was written.
+1347e9e), which had built the clock tree and was in its global route when the record was written.
 
 Repairs and the checks that show them
 -------------------------------------
@@ -145,4 +145,51 @@ gives::
     PASS  sdc          23 of 23 items passed, 239 s
     SIGNOFF PARTIAL ipred (not signed off): 5 passed
 
-Not run when this record was written: the stages after the clock tree, which the pass runs next.
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r18 (RTL of eec2afa)
+     - r19 (1347e9e)
+   * - ``core_clk`` latency at SS, min / mean / max, skew
+     - 398.6 / 467.4 / 552.2 ps, 153.6 ps
+     - 390.0 / 457.8 / 514.2 ps, 124.3 ps
+   * - ``core_clk`` latency at FF, min / mean / max, skew
+     - 246.8 / 287.4 / 351.4 ps, 104.6 ps
+     - 244.2 / 284.7 / 324.4 ps, 80.2 ps
+   * - macros ahead of their registers at FF
+     - 41.7 to 83.1 ps
+     - 50.9 to 80.1 ps
+   * - worst hold slack at a macro input, FF
+     - 4.6 ps
+     - 12.7 ps
+   * - setup after repair, SS
+     - -272.7 ps, TNS -675 ns
+     - -372.4 ps, TNS -1,011 ns
+   * - hold after repair
+     - -96.2 ps, 3,012 endpoints
+     - -83.8 ps, 3,298 endpoints
+   * - hold buffers, clock gate copies, utilization
+     - 15,322, 1,017, 59%
+     - 14,051, 1,084, 59%
+
+The worst setup paths now run from the top chain's head (``u_refbuild.u_build.u_top.head[0]_reg``)
+to the enables of the reference array's clock gate copies (``u_refbuild.u_reference_gate``), which
+sit higher in the tree than the registers they feed and so get their clock about 100 ps earlier.
+That enable follows the build's finish, which now comes a cycle earlier for angular builds. Next
+come AHB read data to ``ahb_hrdata`` (-106 ps). The worst hold paths are again short paths between
+units under split clock gates (-83.8 ps, angular lane to CCLM's downsampler).
+
+The scan shift passes on the pass's placed netlist (``make check-scan-shift``)::
+
+    8      fabric_clk    1505      yes      6075  pattern out after exactly the chain length
+    31562 of 31562 scan flops on the traced chains
+    SCAN SHIFT PASS
+
+and the project's floorplan checks (``make check-floorplan``, 12 checks on each of the floorplan
+and placed databases) and ``make check-scan`` pass on it too.
+
+Not run when this record was written: the global route, which had started, and everything after it.

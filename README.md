@@ -19,7 +19,7 @@ takes more than 8 cycles. Each repair has a bench case or a four-state part that
 earlier RTL.
 
 The design is 190,646 cells after synthesis, far above the plan, and its placement reaches
--219 ps of setup slack against the -47 ps bar (r19). No pass has yet got past global routing to a
+-219 ps of setup slack against the -47 ps bar (r19), -372 ps after its clock tree. No pass has yet got past global routing to a
 GDS or a sign-off verdict. The pass of the earlier frozen RTL (r18) built the clock tree and ended
 its global route at 349 overflow, and its detailed route was still running when this README was
 written. Its global route showed why timing collapses after routing (-1,437 ps, hold -348 ps):
@@ -48,14 +48,14 @@ the neighbour-store and CCLM stack at the east end.
 | `LANES` | 8 or 16, nearest 50,000 cells | 8 | r01 |
 | Picture width | 8,192 luma columns | 6,144 (requirement conflict) | plan, Memories |
 | Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -219 ps after placement and bounded repair, TNS -518 ns (missed after three rounds); -208 ps for the RTL of eec2afa (r17, r18) | r19, commit 1347e9e |
-| Clock tree | macros at least 35 ps early at FF | 41.7 to 83.1 ps early; register latency 552 ps at SS, skew 154 ps; hold -96.2 ps after repair (placement parasitics) | r18, RTL of eec2afa |
+| Clock tree | macros at least 35 ps early at FF | 50.9 to 80.1 ps early; register latency 514 ps at SS, skew 124 ps; setup -372 ps and hold -83.8 ps after repair (placement parasitics) | r19, commit 1347e9e |
 | Routing | global route without overflow | 349 overflow after 30 iterations, with detours over the line buffer; detailed route running | r18, RTL of eec2afa |
 | Utilization | 52% of a 1.5:1 core | 51.94% at the floorplan, core 367.6 x 245.2 um; 56% after repair | r19, commit 1347e9e |
 | Static IR drop | at most 2% per rail | VDD 1.07%, VSS 1.17%, the flow's estimate at placement; not yet measured by the sign-off | r19 |
 | Withdrawn 256x256 macro | none instanced | none | `make check-withdrawn` |
 | Reserved M7 tracks | no block routing on every third track | 1,917 tracks blocked at the floorplan; no finished detailed route yet | r15 |
 | SLVT share | at most 32% of cells | 2.0% (4,074 of 203,004 placed cells) | r19 |
-| Scan shift | a pattern through every chain | 9 chains pass on the clock-tree database of r10; not yet on a final netlist | r10 |
+| Scan shift | a pattern through every chain | 9 chains, 31,562 scan flops, pass on the placed netlist of r19 | r19, commit 1347e9e |
 | Four-state reset | no control output unknown after reset, and a fabric reset on the answering edge splits no configuration copy | passes on RTL and on the synthesized netlist of r19 (six parts) | `scripts/run_xcheck.sh`, commit 1347e9e |
 
 Each figure names the run or commit that made it; the records are in `runs/`. Commit 79bde1f
@@ -71,9 +71,10 @@ finish flag, which now rises a cycle earlier, leads the worst paths. The -47 ps 
 placement is missed after three rounds and stays listed with that figure. Synthesis gives 190,646
 cells against the 150,000 that the size check allows and the 50,000 that the requirements plan.
 
-The back end's next work follows from r18. After its clock tree, setup was -273 ps and hold
--96.2 ps, with 3,012 hold endpoints failing on scan inputs behind split clock gates, where the
-capture clock is up to 165 ps late. The global route then left 349 overflow and made the nets
+The back end's next work follows from r18 and r19. After the clock tree of r19, setup is -372 ps,
+led by the enables of the reference array's clock gate copies, which get their clock about 100 ps
+before the registers they feed, and hold is -83.8 ps with 3,298 endpoints failing on short paths
+behind split clock gates, where the capture clock is late (165 ps in r18). The global route then left 349 overflow and made the nets
 that cross the line-buffer group four to six times longer than their pins' span, which breaks the
 macro clock branches hung across the group and the bank select that joins the two channels. The
 macro branches need tree nodes on their own side of the group, the bank select's last stage needs

@@ -96,4 +96,19 @@ gives; the last stage of the bank select kept in one place, so that only the one
 plan crosses the macros; and the routing resources over the group (the 25% layer adjustment on
 M5 to M7 and the strap pitch over the macros) checked against the 240-bit buses that cross it.
 
-Not run or not finished when this record was written: detailed routing and everything after it.
+Detailed route
+--------------
+
+The detailed route stopped at its first command::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+    Error: route.tcl, 12 DRT-0509
+
+This OpenROAD refuses the layer options of ``detailed_route``, so the stage now sets its layers
+with ``set_routing_layers`` (commit bbe5fb0). The pass was resumed in its clone with only that file
+changed. The interrupted first attempt had removed the synthesis stamp, so synthesis ran again and
+wrote a netlist identical byte for byte to the first, and every later stage up to the global route
+was found up to date.
+
+Not finished when this record was written: the detailed route, which was running, and everything
+after it.

@@ -180,7 +180,7 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - 201,516 cells placed, 56%, 59% after the tree
    * - r19 full pass of the repaired RTL (``r19_repaired_rtl_pass.rst``)
      - 1347e9e
-     - clock tree, then in the global route
+     - clock tree; stopped at the start of the global route
      - -219 placed, -372 after the tree
      - -518 placed, -1,011 after the tree
      - -83.8 after the tree (14,051 hold buffers)

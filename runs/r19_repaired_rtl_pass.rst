@@ -4,7 +4,7 @@ r19: the repaired RTL, bench and full pass
 Six faults of the frozen RTL (eec2afa) were repaired together and the RTL frozen again at commit
 1347e9e. Each repair has a case or a check that fails on the earlier RTL. This record gives those
 runs, the bench figures, and the full pass (``make signoff THREADS=8`` in a fresh clone of
-1347e9e), which had built the clock tree and was in its global route when the record was written.
+1347e9e), which built the clock tree and was then stopped at the start of its global route.
 
 Repairs and the checks that show them
 -------------------------------------
@@ -192,4 +192,6 @@ The scan shift passes on the pass's placed netlist (``make check-scan-shift``)::
 and the project's floorplan checks (``make check-floorplan``, 12 checks on each of the floorplan
 and placed databases) and ``make check-scan`` pass on it too.
 
-Not run when this record was written: the global route, which had started, and everything after it.
+The pass was stopped a minute into its global route, so that the detailed route of r18, at
+30 GB, kept the machine's memory; that route of about two hours could not have been followed by a
+detailed route within the session. Not run: the global route of this RTL and everything after it.

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``ipred`` in the decoder. The ports and registers are
-in ``interface.rst``.
+in the interface specification.
 
 Neighbouring units
 ------------------
@@ -35,7 +35,7 @@ Picture width
 -------------
 
 The line buffer holds pictures up to 6,144 luma columns, not the 8,192 of the requirement, because
-the specified word has room for only half of a 4:2:0 line's chroma (``plan.rst``, Memories). A
+the specified word has room for only half of a 4:2:0 line's chroma (design specification, Memories). A
 picture wider than 6,144 must not be sent until that conflict is settled.
 
 Clocks and resets

@@ -12,9 +12,8 @@ processing element, and a residual adder in the loop. We keep that structure and
 tools of VVC.
 
 The block is one flat level, ``ipred``, implemented in ASAP7 with 13 SRAM macros of the new
-memory release. Ports, registers and stream formats are in the interface specification
-(``interface.rst``), the integration rules in ``integration.rst``, and the test plan in
-``verification.rst``.
+memory release. Ports, registers and stream formats are in the interface specification,
+the integration rules in the integration notes, and the test plan in the verification notes.
 
 Clocks and resets
 -----------------

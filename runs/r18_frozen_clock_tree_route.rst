@@ -110,5 +110,21 @@ changed. The interrupted first attempt had removed the synthesis stamp, so synth
 wrote a netlist identical byte for byte to the first, and every later stage up to the global route
 was found up to date.
 
-Not finished when this record was written: the detailed route, which was running, and everything
+The resumed detailed route (8 threads) needed far more memory than any stage before it, and its
+first pass over the block went slowly::
+
+    Completing 20% with 15679 violations.
+    elapsed time = 00:14:42, memory = 40862.84 (MB).
+    Completing 50% with 39752 violations.
+    elapsed time = 00:40:03, memory = 45776.50 (MB).
+    Completing 80% with 65264 violations.
+    elapsed time = 01:18:50, memory = 46910.62 (MB).
+
+At 47 GB it filled the machine's 48 GB, and 24 GB of swap space was added by hand so that it would
+not be killed. The violations of that first pass follow the congestion above, and with 20 repair
+passes to come the route cannot finish within its session. The next pass has to remove the
+detours over the line-buffer group before a detailed route is worth its time, and run the route
+with fewer threads or on a machine with more memory.
+
+Not finished when this record was written: the first pass of the detailed route, and everything
 after it.

@@ -21,8 +21,8 @@ earlier RTL.
 The design is 190,646 cells after synthesis, far above the plan, and its placement reaches
 -219 ps of setup slack against the -47 ps bar (r19), -372 ps after its clock tree. No pass has yet got past global routing to a
 GDS or a sign-off verdict. The pass of the earlier frozen RTL (r18) built the clock tree and ended
-its global route at 349 overflow, and its detailed route was still running when this README was
-written. Its global route showed why timing collapses after routing (-1,437 ps, hold -348 ps):
+its global route at 349 overflow. Its detailed route was 80% through its first pass after 79
+minutes, with 65,264 violations and 47 GB of memory, when this README was written. Its global route showed why timing collapses after routing (-1,437 ps, hold -348 ps):
 wires that cross the line-buffer group take detours of four to six times their length over the
 macros, among them a macro clock branch and the bank select between the two channels
 (`runs/r18_frozen_clock_tree_route.rst`). The level is flat, so its timing, once measured, is

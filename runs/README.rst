@@ -171,7 +171,7 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - 201,516 cells, 56%, core 366.8 x 244.6 um
    * - r18 frozen RTL through the clock tree and global route (``r18_frozen_clock_tree_route.rst``)
      - 19b3406 (RTL of eec2afa)
-     - global route; the detailed route stopped at once on DRT-0509, and the resumed route was 80% through its first pass (65,264 violations, 47 GB) when recorded
+     - global route; the detailed route stopped at once on DRT-0509, and the resumed route's first pass left 105,154 violations after 112 minutes (peak 47.7 GB)
      - -208 placed, -273 after the tree, -1,437 on global-route parasitics
      - -421 placed, -675 after the tree, -1,754 on global-route parasitics
      - -96.2 after the tree (15,322 hold buffers), -347.9 on global-route parasitics

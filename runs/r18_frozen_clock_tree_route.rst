@@ -119,6 +119,9 @@ first pass over the block went slowly::
     elapsed time = 00:40:03, memory = 45776.50 (MB).
     Completing 80% with 65264 violations.
     elapsed time = 01:18:50, memory = 46910.62 (MB).
+    Completing 100% with 83204 violations.
+    [INFO DRT-0199]   Number of violations = 105154.
+    [INFO DRT-0267] cpu time = 13:47:45, elapsed time = 01:51:55, memory = 45704.51 (MB), peak = 47742.93 (MB)
 
 At 47 GB it filled the machine's 48 GB, and 24 GB of swap space was added by hand so that it would
 not be killed. The violations of that first pass follow the congestion above, and with 20 repair
@@ -126,5 +129,5 @@ passes to come the route cannot finish within its session. The next pass has to 
 detours over the line-buffer group before a detailed route is worth its time, and run the route
 with fewer threads or on a machine with more memory.
 
-Not finished when this record was written: the first pass of the detailed route, and everything
-after it.
+Not finished when this record was written: the repair passes of the detailed route, which had
+started, and everything after it.

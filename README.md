@@ -21,8 +21,8 @@ earlier RTL.
 The design is 190,646 cells after synthesis, far above the plan, and its placement reaches
 -219 ps of setup slack against the -47 ps bar (r19), -372 ps after its clock tree. No pass has yet got past global routing to a
 GDS or a sign-off verdict. The pass of the earlier frozen RTL (r18) built the clock tree and ended
-its global route at 349 overflow. Its detailed route was 80% through its first pass after 79
-minutes, with 65,264 violations and 47 GB of memory, when this README was written. Its global route showed why timing collapses after routing (-1,437 ps, hold -348 ps):
+its global route at 349 overflow. Its detailed route's first pass left 105,154 violations after
+112 minutes at a peak of 47.7 GB, and its repair passes were running when this README was written. Its global route showed why timing collapses after routing (-1,437 ps, hold -348 ps):
 wires that cross the line-buffer group take detours of four to six times their length over the
 macros, among them a macro clock branch and the bank select between the two channels
 (`runs/r18_frozen_clock_tree_route.rst`). The level is flat, so its timing, once measured, is
@@ -49,7 +49,7 @@ the neighbour-store and CCLM stack at the east end.
 | Picture width | 8,192 luma columns | 6,144 (requirement conflict) | plan, Memories |
 | Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -219 ps after placement and bounded repair, TNS -518 ns (missed after three rounds); -208 ps for the RTL of eec2afa (r17, r18) | r19, commit 1347e9e |
 | Clock tree | macros at least 35 ps early at FF | 50.9 to 80.1 ps early; register latency 514 ps at SS, skew 124 ps; setup -372 ps and hold -83.8 ps after repair (placement parasitics) | r19, commit 1347e9e |
-| Routing | global route without overflow | 349 overflow after 30 iterations, with detours over the line buffer; the detailed route had 65,264 violations 80% through its first pass | r18, RTL of eec2afa |
+| Routing | global route without overflow | 349 overflow after 30 iterations, with detours over the line buffer; the detailed route's first pass left 105,154 violations | r18, RTL of eec2afa |
 | Utilization | 52% of a 1.5:1 core | 51.94% at the floorplan, core 367.6 x 245.2 um; 56% after repair | r19, commit 1347e9e |
 | Static IR drop | at most 2% per rail | VDD 1.07%, VSS 1.17%, the flow's estimate at placement; not yet measured by the sign-off | r19 |
 | Withdrawn 256x256 macro | none instanced | none | `make check-withdrawn` |

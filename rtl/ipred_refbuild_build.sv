@@ -1116,23 +1116,29 @@ module ipred_refbuild_build
     line_word = corner_line_request ? corner_line_word : top_line_word;
   end
 
-  // reads in flight: who issued them
-  logic [1:0][2:0][1:0] owner;
-  logic [1:0][2:0]      owner_valid;
-  logic [2:0]           line_corner;
+  // Corner reads in flight, by store and for the line buffer. An abort or a
+  // new setup drops every corner read issued before it, so that a word asked
+  // for by an earlier attempt never lands in this attempt's wait.
+  logic [1:0][2:0] corner_flight;
+  logic [2:0]      line_corner;
+  logic            corner_drop;
+
+  assign corner_drop = abort || setup_corner;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owner_valid <= '0;
+      corner_flight <= '0;
       line_corner <= '0;
+    end else if (corner_drop) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        corner_flight[bank] <= {2'b00, corner_grant[bank] && !abort};
+      end
+      line_corner <= {2'b00, corner_line_grant && !abort};
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        owner_valid[bank] <= {owner_valid[bank][1:0], corner_grant[bank] || top_grant[bank] || left_grant[bank]};
+        corner_flight[bank] <= {corner_flight[bank][1:0], corner_grant[bank]};
       end
       line_corner <= {line_corner[1:0], corner_line_grant};
-    end
-    for (int bank = 0; bank < 2; bank++) begin
-      owner[bank] <= {owner[bank][1:0], corner_grant[bank] ? 2'd0 : (top_grant[bank] ? 2'd1 : 2'd2)};
     end
   end
 
@@ -1140,7 +1146,7 @@ module ipred_refbuild_build
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      corner_arrive[bank] = store_valid[bank] && owner_valid[bank][2] && owner[bank][2] == 2'd0;
+      corner_arrive[bank] = store_valid[bank] && corner_flight[bank][2];
     end
   end
 

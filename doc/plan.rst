@@ -141,7 +141,9 @@ setup cycle, from a flag, registered as the build starts, that tells whether a p
 holds the corner. The stores serve a read of the builder ahead of a capture read, and ahead of a
 queued write while the queue holds at most one entry, because the build takes every producer still
 in flight from the bypass. An angular build is done in the cycle its last unit is written, since
-that write is in the array's next state by the cycle the predictor can first take the job.
+that write is in the array's next state by the cycle the predictor can first take the job. An
+abort or a new setup drops every corner read that an earlier attempt of the build issued, so
+such a word never lands in the new attempt's wait.
 
 The angular unit decodes a job in two steps from its own copies of the job bus, so the job bus
 drives only a register and a compare. It takes a job in the cycle after the offer when the bus has

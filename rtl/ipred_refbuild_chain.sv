@@ -186,15 +186,48 @@ module ipred_refbuild_chain (
                                          queue[head].last, queue[head].after_pending,
                                          queue[head].pending_last, queue[head].payload});
 
+  // The head entry's arrival flag and an arrival due at the head are kept
+  // in registers of their own as well, so that the chain's finish and the
+  // head unit's readiness do not wait for the head's select.
+  logic            head_arrived;
+  logic            head_due;
+  logic [1:0]      head_next;
+  logic [3:0]      arrived_next;
+
+  always_comb begin
+    head_next = (rst || clear) ? 2'd0 : head + 2'(take);
+    arrived_next = arrived;
+    if (!rst && !clear) begin
+      if (enqueue) begin
+        arrived_next[tail] = !issue_read && !issue_corner;
+      end
+      if (arrival_valid[2]) begin
+        arrived_next[arrival_slot[2]] = 1'b1;
+      end
+      if (count != 3'd0 && corner_head) begin
+        arrived_next[head] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_arrived <= arrived_next[head_next];
+    head_due <= !rst && !clear && arrival_valid[1] && arrival_slot[1] == head_next;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || clear)
+                   count != 3'd0 |-> head_arrived == arrived[head]
+                                     && head_due == (arrival_valid[2] && arrival_slot[2] == head));
+
   always_comb begin
     stored = head_entry;
-    stored.arrived = arrived[head];
+    stored.arrived = head_arrived;
     stored.data = '0;
     for (int slot = 0; slot < 4; slot++) begin
       stored.data |= {40{head == 2'(slot)}} & samples[slot];
     end
   end
-  assign arrive_head = arrival_valid[2] && arrival_slot[2] == head;
+  assign arrive_head = head_due;
   assign corner_head = corner_ready && stored.corner && !stored.arrived;
 
   always_comb begin
@@ -422,8 +455,8 @@ module ipred_refbuild_chain (
         carry_valid <= 1'b1;
         carry_last <= issue_first + 8'(issue_count) - 8'd1;
       end
+      arrived <= arrived_next;
       if (enqueue) begin
-        arrived[tail] <= !issue_read && !issue_corner;
         tail <= tail + 2'd1;
         next_count = next_count + 3'd1;
         carry_valid <= 1'b0;
@@ -431,14 +464,6 @@ module ipred_refbuild_chain (
       arrival_valid <= {arrival_valid[1:0], issue_go && issue_read};
       arrival_slot <= {arrival_slot[1:0], tail};
       in_flight <= in_flight + 3'(issue_go && issue_read) - 3'(arrival_valid[2]);
-
-      // arrival of read data and of the corner
-      if (arrival_valid[2]) begin
-        arrived[arrival_slot[2]] <= 1'b1;
-      end
-      if (count != 3'd0 && corner_head) begin
-        arrived[head] <= 1'b1;
-      end
 
       // head unit done
       if (take) begin

@@ -258,11 +258,12 @@ module ipred_refbuild_build
     end
   end
 
-  // Ownership is registered here, in four copies for the groups of its
-  // loads: the chains' writes, each line's bypass, and the runs' select. The
-  // copies load only when they change, so that synthesis merges them neither
-  // with each other nor with the builder's array_build.
+  // Ownership is registered here, in five copies for the groups of its
+  // loads: the chains' writes, their finish, each line's bypass, and the
+  // runs' select. The copies load only when they change, so that synthesis
+  // merges them neither with each other nor with the builder's array_build.
   logic own;
+  logic own_finish;
   logic own_top;
   logic own_left;
   logic own_runs;
@@ -270,12 +271,16 @@ module ipred_refbuild_build
   always_ff @(posedge clk) begin
     if (rst) begin
       own <= 1'b0;
+      own_finish <= 1'b0;
       own_top <= 1'b0;
       own_left <= 1'b0;
       own_runs <= 1'b0;
     end else begin
       if (own != own_next) begin
         own <= own_next;
+      end
+      if (own_finish != own_next) begin
+        own_finish <= own_next;
       end
       if (own_top != own_next) begin
         own_top <= own_next;
@@ -1753,6 +1758,7 @@ module ipred_refbuild_build
     .write_count     (top_write_count),
     .write_samples   (top_write_samples),
     .write_go        (own),
+    .finish_go       (own_finish),
     .defer_request   (defer_request[0]),
     .defer_chained   (defer_chained[0]),
     .defer_first     (defer_first[0]),
@@ -1984,6 +1990,7 @@ module ipred_refbuild_build
     .write_count     (left_write_count),
     .write_samples   (left_write_samples),
     .write_go        (own),
+    .finish_go       (own_finish),
     .defer_request   (defer_request[1]),
     .defer_chained   (defer_chained[1]),
     .defer_first     (defer_first[1]),

@@ -60,6 +60,7 @@ module ipred_refbuild_chain (
   output logic [3:0]      write_count,
   output logic [3:0][9:0] write_samples,
   input  logic            write_go,
+  input  logic            finish_go,
 
   // a fill whose value the bypass still owes, deferred to the builder
   output logic            defer_request,
@@ -419,7 +420,8 @@ module ipred_refbuild_chain (
   // from the next cycle. Only a unit whose samples have arrived or whose
   // fill value is held counts, and whether a unit is on offer is taken from
   // the issue's valid, so that neither the watches nor the store grant reach
-  // this flag.
+  // this flag. The write's go is taken from finish_go, a copy of write_go
+  // with no other load.
   logic last_known;
 
   always_comb begin
@@ -431,7 +433,7 @@ module ipred_refbuild_chain (
     last_known = (unit.kind == KIND_FETCH && unit.arrived) || (unit.kind == KIND_FILL && last_known);
   end
 
-  assign finishing = run && write_go && last_known && count == 3'd1 && !issue_valid && !unit_smoothed && !held_valid
+  assign finishing = run && finish_go && last_known && count == 3'd1 && !issue_valid && !unit_smoothed && !held_valid
                      && !filter_valid && in_flight == 3'(arrival_valid[2]);
 
   always_ff @(posedge clk) begin

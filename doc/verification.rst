@@ -116,7 +116,7 @@ PICTURE, and checks that ``COMMIT`` reads 0 by then.
      - ``dependent``, ``dependent_area``, ``mip_single``, ``mip``
      - every beat, the loop bound on every dependent 4x4 block, ``max_dependent_4x4_cycles``
    * - ``all4x4_dual``
-     - ``all4x4_dual``, then ``flight_restart`` twice
+     - ``all4x4_dual``, then ``flight_restart`` twice and ``corner_restart``
      - every beat, completion of every play
    * - ``all4x4_single``
      - the case of the same name
@@ -292,6 +292,17 @@ flight entry that was freed or taken again in the cycle of the restart, in the f
 the first play and in the second picture in the second. A play in which nothing transfers for
 20,000 cycles fails, and the bench resets the core before the next play.
 
+Corner reads across a restart (case ``corner_restart``, in the ``all4x4_dual`` run, after
+``flight_restart``). Two dual-tree pictures with LMCS and chroma scaling and the CU mix of
+``flight_restart``, played once with every input offered as soon as the files allow. The first is
+32 by 64 samples with CTU 32, the second 64 by 64 with CTU 64 and chroma split mostly down to
+4x4. We picked the seeds from a search because in each picture a build is aborted while one of
+its corner reads is in flight, and the word that read returns would give the restarted build
+wrong corner samples. These are the luma 4x4 TU at (24,20) of CTU (0,1) in the first picture
+(mode 57 on reference line 1, aborted twice, with a notch corner whose two words lie in one store
+macro) and the Cr 4x4 TU at chroma (16,20) in the second (mode 24, its read granted in the cycle
+of the abort).
+
 Corner after a core reset (case ``reset_corner``, in the ``reset`` run). The bench holds each
 PICTURE back until every beat before it has left, then resets the core for 1 to 20 cycles. Every
 sample of the case is 512 (CTU 128, luma in mode 34, chroma in DC, nothing coded). The pictures
@@ -410,12 +421,12 @@ fault in the reference builder that seed 1 did not show (a producer whose flight
 again before the replay left a build waiting for good, or let an angular job leave with stale
 samples). It is fixed, and the same sweep now passes, but the sweep is not part of the bench.
 
-The ``flight_restart`` and ``reset_corner`` cases meet their faults only through the cycle timing
-of the RTL they were found on (seeds picked by search, and a stale read that wins by a cycle or
-two). A change of timing could hide those faults again. The third hang pattern seen with restarted
-builds (an intra TU followed by a MIP TU, residuals after their descriptors, the MIP unit answering
-after one cycle) has no case, and no case reaches the 12-bit wrap of the neighbour stores' TU tag,
-which takes about 52,000 cycles.
+The ``flight_restart``, ``corner_restart`` and ``reset_corner`` cases meet their faults only through
+the cycle timing of the RTL they were found on (seeds picked by search, and a stale read that wins
+by a cycle or two). A change of timing could hide those faults again. The third hang pattern seen
+with restarted builds (an intra TU followed by a MIP TU, residuals after their descriptors, the MIP
+unit answering after one cycle) has no case, and no case reaches the 12-bit wrap of the neighbour
+stores' TU tag, which takes about 52,000 cycles.
 
 Angular lanes whose PDPC weight is zero may point past the end of the 11-sample side window. Such a
 lane picks no sample and reads zero, which is never used, so no test can see a fault in that pick.

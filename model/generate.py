@@ -1379,6 +1379,34 @@ def case_flight_restart(attempt=0):
     return case
 
 
+# Pictures of corner_restart as (width, height, CTU size, chroma split by block size, seed). We
+# picked the seeds from a search because in each picture a build is aborted while one of its
+# corner reads is in flight, and the word that read returns would give the restarted build wrong
+# corner samples (a luma 4x4 TU in the first picture, a Cr 4x4 TU in the second).
+CORNER_RESTART_PICTURES = ((32, 64, 32, {16: 0.8, 8: 0.5}, 199),
+                           (64, 64, 64, {32: 1.0, 16: 1.0, 8: 0.9}, 16))
+
+
+def case_corner_restart(attempt=0):
+    """Dual-tree pictures with LMCS and chroma scaling and the CU mix of flight_restart, each
+    picture from its own seed."""
+    case = Case("corner_restart", 0)
+    for width, height, ctu_size, chroma_split, seed in CORNER_RESTART_PICTURES:
+        case.rng = rng = random.Random(seed + 7919 * attempt)
+        profile = Profile(rng, intra=0.35, isp=0.25, block_copy=0.4, reference_lines=0.7, cclm=0.3)
+        luma = Partitioner(rng, split_by_size({64: 1.0, 32: 1.0, 16: 0.9, 8: 0.75}), min_size=4)
+        chroma = Partitioner(rng, split_by_size(chroma_split), min_size=4)
+        emitter = Emitter(case, profile, luma, chroma)
+        play_picture(case, width, height, vi.log2(ctu_size), True,
+                     lambda c, r, lx, ly: emitter.dual_tree_ctu(ctu_size, lx, ly),
+                     lmcs=random_lmcs(rng, 1, 14), chroma_scaling=True)
+    case.readme = ("A 32x64 picture with CTU 32, then a 64x64 picture with CTU 64 whose chroma is\n"
+                   "mostly 4x4. The builds of descriptor 107 (luma 4x4 at (24,20) of CTU (0,1), mode 57\n"
+                   "on reference line 1) and descriptor 413 (Cr 4x4 at chroma (16,20), mode 24) are\n"
+                   "aborted with a corner read in flight.\n")
+    return case
+
+
 def uniform_picture(case, width, height, leaves):
     """Single tree with CTU 128, luma in mode 34 and chroma in DC, nothing coded, so that every
     sample is 512 whatever the layout. leaves are CUs (x, y, width, height) and SCIPU areas
@@ -1562,6 +1590,7 @@ CASES = {
     "small": (case_small, None),
     "picture_count": (case_picture_count, None),
     "flight_restart": (case_flight_restart, None),
+    "corner_restart": (case_corner_restart, None),
     "reset_corner": (case_reset_corner, None),
     "above_right": (case_above_right, None),
 }

@@ -1778,13 +1778,14 @@ module ipred_tb;
   endtask
 
   // Restarted builds: flight_restart with every input offered as early as the files allow, then
-  // with each block-copy TU's predictions held until the recon beats before it have left. A play
-  // that stops moving fails, and the core is reset for the next one.
+  // with each block-copy TU's predictions held until the recon beats before it have left, then
+  // corner_restart with every input early. A play that stops moving fails, and the core is reset
+  // for the next one.
   task automatic run_flight_restart();
     hang_recovery = 1'b1;
-    for (int order = 0; order < 2; order++) begin
+    for (int order = 0; order < 3; order++) begin
       copy_after_recon = order == 1;
-      load_case("flight_restart");
+      load_case(order < 2 ? "flight_restart" : "corner_restart");
       start_play();
       wait_play_done();
       if (hung) begin

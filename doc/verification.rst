@@ -428,6 +428,11 @@ with restarted builds (an intra TU followed by a MIP TU, residuals after their d
 unit answering after one cycle) has no case, and no case reaches the 12-bit wrap of the neighbour
 stores' TU tag, which takes about 52,000 cycles.
 
+The builder drops the corner reads still in flight both at an abort and at a new setup. In the
+seed search for ``corner_restart`` every stale corner word came from a read in flight at an abort,
+and no read was seen in flight at a setup that followed no abort, so no case shows the second half
+of that drop at work.
+
 Angular lanes whose PDPC weight is zero may point past the end of the 11-sample side window. Such a
 lane picks no sample and reads zero, which is never used, so no test can see a fault in that pick.
 

@@ -199,6 +199,7 @@ module ipred_refbuild_build
   logic top_finishing;
   logic left_finishing;
   logic corner_finished;
+  logic corner_done;
   logic top_issued;
   logic left_issued;
 
@@ -774,7 +775,7 @@ module ipred_refbuild_build
   // A line with a deferred run waits, as the run fires through the same port
   // in the cycle after done.
   assign done = running && top_issued && left_issued && (top_idle || (angular && top_finishing && !build_run[0].valid))
-                && (left_idle || (angular && left_finishing && !build_run[1].valid)) && corner_finished && finish;
+                && (left_idle || (angular && left_finishing && !build_run[1].valid)) && corner_done && finish;
 
   // A run is written in one go: its span from the first entry's lane fits two
   // blocks of eight, so it ends before its first block's start plus 15. One
@@ -1434,16 +1435,23 @@ module ipred_refbuild_build
   end
 
   // The corner counts from the cycle after its last word arrives. It ends
-  // the build, so it is registered from the next state of the corner.
+  // the build, so it is registered from the next state of the corner, in a
+  // copy for the chains' heads and one for the build's done. The done copy
+  // loads only when it changes, so that synthesis does not merge the two.
   always_ff @(posedge clk) begin
     logic live_match_next;
     logic slot_match_next;
     logic retry_next;
+    logic finished_next;
     live_match_next = live_here ? !corner_above && store_data[live_bank][252:240] == {1'b0, corner_id} : live_match;
     slot_match_next = slot_here ? store_data[slot_bank][252:240] == {1'b0, corner_id} : slot_match;
     retry_next = corner_two && !slot_match_next && live_match_next;
-    corner_finished <= corner_state_next == CORNER_READY
-                       || (corner_state_next == CORNER_WAIT && !live_wait_next && !slot_wait_next && !retry_next);
+    finished_next = corner_state_next == CORNER_READY
+                    || (corner_state_next == CORNER_WAIT && !live_wait_next && !slot_wait_next && !retry_next);
+    corner_finished <= finished_next;
+    if (corner_done != finished_next) begin
+      corner_done <= finished_next;
+    end
   end
 
   // ---------------------------------------------------------------------------

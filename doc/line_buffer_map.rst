@@ -101,7 +101,7 @@ Placement
 The eight macros form two rows along the south edge, 12 um apart, with LB0 to LB3 around the west
 channel and LB4 to LB7 around the east one. The macros left of a channel are mirrored (MY), so that
 the M4 pins of each facing pair point into the 16 um channel that holds its bank select. The
-positions below are those that the floorplan stage gave the netlist of commit 9534791, the RTL
+positions below are those that the floorplan stage gave the netlist of commit 00253d3, the RTL
 freeze (lower left corner, die coordinates, um). The stage places the group from the core size, so the positions move
 with the synthesized area.
 

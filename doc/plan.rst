@@ -228,7 +228,7 @@ top line starts at the first unit. The array is released in the cycle after the 
 is loaded.
 
 The bench's ``dependent`` run times every block of its chains, each from the later of the block it
-reads last and the block before it in the chain (commit 9534791). The worst intra block takes 8
+reads last and the block before it in the chain (commit 00253d3). The worst intra block takes 8
 cycles (``dependent_area``, one 64x64 luma area of 4x4 blocks in decoding order), and the worst
 MIP block 8 (``mip_single``) with the MIP unit at X = 2. In the ``mip`` case every block that reads
 its predecessor takes 7 cycles, including the second block of each quad, whose top line comes from
@@ -301,12 +301,12 @@ The core is a rectangle 1.5 wide to 1 tall, sized so that the synthesized cells 
 (7,300 + 20,228) / 0.52 = 52,900 um2, which is 282 x 188 um. The floorplan stage computes the
 outline from the synthesized netlist's own area in the same way.
 
-The outline is fixed at the RTL freeze, commit 9534791. For its netlist the floorplan stage found
-174,527 standard cells of 26,579.0 um2 (after it removes the synthesis buffers) and 13 macros of
-1,556.1 um2 each, 20,229.3 um2. The core area is (26,579.0 + 20,229.3) / 0.52 = 90,016.0 um2. A
-1.5:1 rectangle of that area is sqrt(90,016.0 x 1.5) = 367.5 um wide and 367.5 / 1.5 = 245.0 um
+The outline is fixed at the RTL freeze, commit 00253d3. For its netlist the floorplan stage found
+174,440 standard cells of 26,580.0 um2 (after it removes the synthesis buffers) and 13 macros of
+1,556.1 um2 each, 20,229.3 um2. The core area is (26,580.0 + 20,229.3) / 0.52 = 90,018.0 um2. A
+1.5:1 rectangle of that area is sqrt(90,018.0 x 1.5) = 367.5 um wide and 367.5 / 1.5 = 245.0 um
 tall, which the stage rounds to whole steps of the placement grid (0.432 um across, one 0.54 um row
-down) as 367.632 x 245.160 um, at 51.93% utilization. The die adds 2.16 um on each side, 371.952 x
+down) as 367.632 x 245.160 um, at 51.94% utilization. The die adds 2.16 um on each side, 371.952 x
 249.480 um. The locked limits hold no outline. The floorplan stage computes it from the
 netlist as above, and the project's floorplan check holds the utilization at the floorplan between
 50% and 54%.

@@ -1335,8 +1335,6 @@ module ipred_refbuild
   logic [HISTORY-1:0]            history_valid_next;
   logic [HISTORY-1:0][3:0]       history_tag_next;
   logic [HISTORY-1:0]            replay_next;
-  logic [HISTORY-1:0]            replay_kept;
-  logic [HISTORY-1:0]            replay_found;
   logic                          replay_valid;
   logic [$clog2(HISTORY)-1:0]    replay_index;
   logic                          build_writeback_valid;
@@ -1392,26 +1390,25 @@ module ipred_refbuild
 
   assign replay_valid = !writeback_valid && replay_mask != '0;
 
-  // the beats still to replay, or on a replay start those of the history that the build needs
   always_comb begin
     history_valid_next = history_valid;
     history_tag_next = history_tag;
-    replay_kept = replay_mask;
+    replay_next = replay_mask;
     if (writeback_valid) begin
       history_valid_next = {history_valid[HISTORY-2:0], 1'b1};
       history_tag_next = {history_tag[HISTORY-2:0], flight_generation[flight_write_pointer], flight_write_pointer};
-      replay_kept = {replay_mask[HISTORY-2:0], 1'b0};
+      replay_next = {replay_mask[HISTORY-2:0], 1'b0};
     end
     if (replay_valid) begin
-      replay_kept[replay_index] = 1'b0;
+      replay_next[replay_index] = 1'b0;
     end
-    for (int i = 0; i < HISTORY; i++) begin
-      replay_found[i] = history_valid_next[i] && needed[history_tag_next[i][2:0]]
-                        && history_tag_next[i][3] == flight_generation[history_tag_next[i][2:0]];
+    if (replay_start) begin
+      for (int i = 0; i < HISTORY; i++) begin
+        replay_next[i] = history_valid_next[i] && needed[history_tag_next[i][2:0]]
+                         && history_tag_next[i][3] == flight_generation[history_tag_next[i][2:0]];
+      end
     end
   end
-
-  assign replay_next = replay_start ? replay_found : replay_kept;
 
   // a build restarts, a cycle later, when a beat it needs has left the history
   logic restart_due;
@@ -1420,52 +1417,9 @@ module ipred_refbuild
   // or restart under way. It ends the build, so it is registered from the
   // next state of those terms.
   logic build_finish;
-  logic build_finish_next;
 
   assign restart_due = (replay_start && (broken || (needed & dropping) != '0))
                        || (writeback_valid && replay_mask[HISTORY-1]);
-
-  // In a cycle where the build is done the finish is always low: the array
-  // then leaves the build, or a new build gains it, which is a take-over. So
-  // the finish is decoded from the next state for a build that is not done,
-  // and the done, which comes late from the chains, only clears it at the end.
-  logic running_start;
-  logic running_transfer;
-  logic running_gain;
-  logic running_take_over;
-  logic running_build_next;
-  logic running_replay_start;
-  logic running_restart_due;
-
-  assign running_start = again || (candidate_valid && !job_blocked && engine == ENGINE_FREE);
-  assign running_transfer = ((array_state == ARRAY_HELD && settled && !read_busy && hold_ok) || early)
-                            && ((holder.build == BUILD_ANGULAR && angular_job_ready)
-                                || (holder.build == BUILD_CCLM && cclm_job_ready));
-  assign running_gain = (engine == ENGINE_RUN || running_start)
-                        && (array_state == ARRAY_FREE || running_transfer || bound_last);
-  assign running_take_over = running_gain || (again && array_state == ARRAY_BUILD);
-  assign running_replay_start = (engine == ENGINE_RUN && (array_state == ARRAY_FREE || running_transfer || bound_last))
-                                || took_over;
-  assign running_restart_due = (running_replay_start && (broken || (needed & dropping) != '0))
-                               || (writeback_valid && replay_mask[HISTORY-1]);
-
-  always_comb begin
-    case (array_state)
-      ARRAY_FREE: running_build_next = running_gain;
-      ARRAY_BUILD: running_build_next = 1'b1;
-      ARRAY_HELD: running_build_next = !((holder.build == BUILD_MIP && settled) || (bound_early && bound_free))
-                                       && running_transfer && running_gain;
-      default: running_build_next = bound_last && running_gain;
-    endcase
-  end
-
-  assign build_finish_next = !build_done && running_build_next
-                             && (running_replay_start ? replay_found : replay_kept) == '0
-                             && !running_restart_due && !(running_take_over && engine != ENGINE_RUN);
-
-  assert property (@(posedge clk) disable iff (rst)
-                   build_finish_next == (array_state_next == ARRAY_BUILD && replay_next == '0 && !restart_due
-                                         && !(take_over && !(engine == ENGINE_RUN && !build_done))));
   assign build_writeback_valid = writeback_build_valid[0] || replay_mask != '0;
 
   // The replayed beat, picked by a one-hot of the oldest beat still to replay.
@@ -1507,7 +1461,8 @@ module ipred_refbuild
       history_valid <= history_valid_next;
       replay_mask <= restart_due ? '0 : replay_next;
       restart <= restart_due;
-      build_finish <= build_finish_next;
+      build_finish <= array_state_next == ARRAY_BUILD && replay_next == '0 && !restart_due
+                      && !(take_over && !(engine == ENGINE_RUN && !build_done));
       for (int s = 0; s < FLIGHT; s++) begin
         if (flight_push && flight_tail == 3'(s)) begin
           lost[s] <= 1'b0;

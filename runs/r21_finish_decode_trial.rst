@@ -41,10 +41,14 @@ at the start of its global route:
      - 44.5 to 92.8 ps, 13.2 ps
      - 49.7 to 82.6 ps, 8.6 ps
 
-The worst placed path of r21 runs from the builder's candidate register into its information
-queue (``u_refbuild.candidate[99]_reg`` to ``g_info[0].value[37]_reg``), and after the tree the
-enables of the candidate clock gate copies lead again (from ``history_tag[13]_reg``, -314.5 ps).
-Neither touches the finish flag. Every unit's worst path moved, most of them by tens of
-picoseconds in both directions, so one pass cannot tell the decode's own effect from the
-placement's variation. Since the decode took logic out of a path that no longer limits and the
-pass showed no gain after the tree, the change was withdrawn and 00253d3 stays the RTL freeze.
+The decode did what it was meant to: after the tree the finish flag is at -89.1 ps and the
+reference array's clock gate enables at -111.9 ps (33 copies), against -211.8 ps and -237.8 ps in
+r20. The block did not follow. The worst placed path of r21 runs from the builder's candidate
+register into its information queue (``u_refbuild.candidate[99]_reg`` to
+``g_info[0].value[37]_reg``), and after the tree the enables of the candidate clock gate copies
+lead again (from ``history_tag[13]_reg``, -314.5 ps), 40 ps worse than in r20. Every unit's worst
+path moved, most of them by tens of picoseconds in both directions, so one pass cannot tell the
+decode's effect on the block from the placement's variation. Judged by the block's figures after
+the tree, which is how the loop repair's cost is measured, r21 is the worse pass, and r20 is the
+one whose global route ran, so the change was withdrawn and 00253d3 stays the RTL freeze. The
+decode is the first change to try again in the next round of RTL timing work.

@@ -76,8 +76,9 @@ builder's candidate and flight clock gate enables lead (from `history_tag`). The
 units whose RTL did not change (the worst port path went from -189 ps in r19 to -248 ps), which
 points at the placement's variation between nearly equal netlists rather than at the changed logic.
 A fourth change, which decoded the finish flag for a build that is not done, was placed and clocked
-once (r21, commit 9534791: -237.6 ps and -871 ns placed, -314.5 ps and -1,257 ns after the tree)
-and withdrawn.
+once (r21, commit 9534791). It brought its own paths to -89.1 ps and -111.9 ps after the tree, but
+the block came out worse there (-314.5 ps and -1,257 ns, -237.6 ps and -871 ns placed), and it was
+withdrawn.
 
 The back end's next work follows from r18 and r20. After the clock tree, hold is -89.5 ps with
 3,118 endpoints failing on short paths behind split clock gates. The global route of r18 left 349

@@ -169,5 +169,22 @@ candidate and flight clock gates (``history_tag[13]_reg`` to ``u_candidate_gate`
 Global route
 ------------
 
-The global route (30 congestion iterations, 8 threads) was still running when this record was
-written.
+The global route (30 congestion iterations, 8 threads, run beside the pass of r21 for most of its
+time) took 2 hours 3 minutes and left 319 overflow, against 349 in r18::
+
+    M5             1759179        524219           29.80%             0 /  2 / 25
+    M6             1518563        474635           31.26%             2 /  0 / 168
+    M7             1017966         67017            6.58%             1 /  2 / 22
+    Total         10202625       4163537           40.81%             6 /  6 / 319
+    [INFO GRT-0303] Global routing runtime = 02:03:20
+
+With global-route parasitics the stage reports::
+
+    tns max -1999901.75
+    wns max -1828.82
+    worst slack min -333.76
+
+against -1,437 ps, -1,754 ns and -347.9 ps in r18. The causes found in r18, wires over the
+line-buffer group with detours of four to six times their span, were not looked for again in this
+database. The detailed route started after the global route; it was not finished when this record
+was written.

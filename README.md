@@ -14,7 +14,8 @@ bench case or a four-state part that fails on the RTL before it (records r19 and
 The design is 190,566 cells after synthesis, far above the plan. Its placement reaches -287.6 ps
 of setup slack against the -47 ps bar, with -703 ns of total negative slack, and -274.8 ps after
 the clock tree (r20). No pass has yet got past global routing to a GDS or a sign-off verdict. The
-global route of r20 was still running when this README was written. In the pass of the freeze before last (r18) the global route made
+global route of r20 left 319 overflow after 30 iterations, 168 of it on M6, and with its
+parasitics setup falls to -1,829 ps and hold to -334 ps. Its detailed route was started. In the pass of the freeze before last (r18) the global route made
 the wires that cross the line-buffer group four to six times longer than their pins' span, among
 them a macro clock branch and the bank select between the two channels, and timing collapsed with
 global-route parasitics (-1,437 ps, hold -348 ps). The level is flat, so its timing, once measured,
@@ -41,7 +42,7 @@ and the neighbour-store and CCLM stack at the east end.
 | Picture width | 8,192 luma columns | 6,144 (requirement conflict) | plan, Memories |
 | Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -287.6 ps after placement and bounded repair, TNS -703 ns (missed after three rounds); -208 ps and -421 ns for the RTL of eec2afa (r18), which this freeze has not regained (see below) | r20, commit 00253d3 |
 | Clock tree | macros at least 35 ps early at FF | 44.5 to 92.8 ps early; register latency 550 ps at SS, skew 176 ps; setup -274.8 ps (TNS -920 ns) and hold -89.5 ps after repair (placement parasitics) | r20, commit 00253d3 |
-| Routing | global route without overflow | not yet measured on this freeze (the global route of r20 was running); 349 overflow after 30 iterations for the RTL of eec2afa (r18), whose detailed route's first pass left 105,154 violations | r18 |
+| Routing | global route without overflow | 319 overflow after 30 iterations, 168 on M6; setup -1,829 ps and hold -334 ps on global-route parasitics; for the RTL of eec2afa 349 overflow, and the detailed route's first pass left 105,154 violations (r18) | r20, commit 00253d3 |
 | Utilization | 52% of a 1.5:1 core | 51.94% at the floorplan, core 367.6 x 245.2 um; 55.5% after repair | r20, commit 00253d3 |
 | Static IR drop | at most 2% per rail | VDD 1.29%, VSS 1.29%, the flow's estimate at placement; not yet measured by the sign-off | r20 |
 | Withdrawn 256x256 macro | none instanced | none | `make check-withdrawn` |
@@ -81,9 +82,9 @@ the block came out worse there (-314.5 ps and -1,257 ns, -237.6 ps and -871 ns p
 withdrawn.
 
 The back end's next work follows from r18 and r20. After the clock tree, hold is -89.5 ps with
-3,118 endpoints failing on short paths behind split clock gates. The global route of r18 left 349
-overflow and made the wires that cross the line-buffer group four to six times longer than their
-pins' span. Those wires need attention: the macro clock branches
+3,118 endpoints failing on short paths behind split clock gates. The global route of r20 left 319
+overflow, and that of r18, on the earlier RTL, made the wires that cross the line-buffer group four
+to six times longer than their pins' span. Those wires need attention: the macro clock branches
 need tree nodes on their own side of the group, the bank select's last stage needs one place, and
 the routing over the macros needs to be checked against the buses that cross it. The raw
 `core_rst_n` net to the reset synchronizer is left with a slew of over 1 ns, most likely because

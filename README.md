@@ -11,15 +11,15 @@ SystemVerilog and implemented in ASAP7 with OpenROAD and Yosys for a 943 ps core
 reference model. **RTL freeze: commit 00253d3.** Each repair made since the first freeze has a
 bench case or a four-state part that fails on the RTL before it (records r19 and r20).
 
-The design is 190,566 cells after synthesis, far above the plan. Its placement reaches -287.6 ps
-of setup slack against the -47 ps bar, with -703 ns of total negative slack, and -274.8 ps after
-the clock tree (r20). No pass has yet got past global routing to a GDS or a sign-off verdict. The
-global route of r20 left 319 overflow after 30 iterations, 168 of it on M6, and with its
-parasitics setup falls to -1,829 ps and hold to -334 ps. Its detailed route was started. In the pass of the freeze before last (r18) the global route made
-the wires that cross the line-buffer group four to six times longer than their pins' span, among
-them a macro clock branch and the bank select between the two channels, and timing collapsed with
-global-route parasitics (-1,437 ps, hold -348 ps). The level is flat, so its timing, once measured,
-is already flat timing.
+The design is 190,566 cells after synthesis, far above the plan. Its placement reaches -287.6 ps of
+setup slack against the -47 ps bar, with -703 ns of total negative slack, and -274.8 ps after the
+clock tree (r20). No pass has yet got past global routing to a GDS or a sign-off verdict. The
+global route of r20 left 319 overflow after 30 iterations, 168 of it on M6, and with its parasitics
+setup falls to -1,829 ps and hold to -334 ps. Its detailed route was started. In the pass of the
+freeze before last (r18) the global route made the wires that cross the line-buffer group four to
+six times longer than their pins' span, among them a macro clock branch and the bank select between
+the two channels, and timing collapsed with global-route parasitics (-1,437 ps, hold -348 ps). The
+level is flat, so its timing, once measured, is already flat timing.
 
 ![placement of the full netlist](runs/layout.png)
 

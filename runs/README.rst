@@ -189,7 +189,7 @@ SS corner in the ``func`` mode, with 5% OCV and the clock uncertainty, from the 
      - 203,004 cells placed, 56%, 59% after the tree, core 367.6 x 245.2 um
    * - r20 corner reads across a restart, the build's finish, full pass (``r20_corner_restart_finish_pass.rst``)
      - 00253d3
-     - global route; the detailed route was started
+     - global route; the detailed route's first pass left 104,672 violations after 88 minutes (peak 47.8 GB)
      - -287.6 placed, -274.8 after the tree, -1,829 on global-route parasitics
      - -703 placed, -920 after the tree, -2,000 on global-route parasitics
      - -89.5 after the tree (15,556 hold buffers), -333.8 on global-route parasitics

@@ -186,5 +186,12 @@ With global-route parasitics the stage reports::
 
 against -1,437 ps, -1,754 ns and -347.9 ps in r18. The causes found in r18, wires over the
 line-buffer group with detours of four to six times their span, were not looked for again in this
-database. The detailed route started after the global route; it was not finished when this record
-was written.
+database. The detailed route (8 threads) followed. Its first pass over the block ended much as that of r18
+(105,154 violations after 112 minutes)::
+
+    Completing 100% with 83700 violations.
+    [INFO DRT-0199]   Number of violations = 104672.
+    [INFO DRT-0267] cpu time = 10:58:37, elapsed time = 01:28:20, memory = 44637.36 (MB), peak = 47755.23 (MB)
+
+It used 7 GB of the swap space added by hand. Its repair passes had started when this record was
+written and could not finish within the session, and nothing after the detailed route was run.

@@ -15,7 +15,7 @@ The design is 190,566 cells after synthesis, far above the plan. Its placement r
 setup slack against the -47 ps bar, with -703 ns of total negative slack, and -274.8 ps after the
 clock tree (r20). No pass has yet got past global routing to a GDS or a sign-off verdict. The
 global route of r20 left 319 overflow after 30 iterations, 168 of it on M6, and with its parasitics
-setup falls to -1,829 ps and hold to -334 ps. Its detailed route was started. In the pass of the
+setup falls to -1,829 ps and hold to -334 ps. The first pass of its detailed route left 104,672 violations. In the pass of the
 freeze before last (r18) the global route made the wires that cross the line-buffer group four to
 six times longer than their pins' span, among them a macro clock branch and the bank select between
 the two channels, and timing collapsed with global-route parasitics (-1,437 ps, hold -348 ps). The
@@ -42,7 +42,7 @@ and the neighbour-store and CCLM stack at the east end.
 | Picture width | 8,192 luma columns | 6,144 (requirement conflict) | plan, Memories |
 | Core clock, SS 0.63 V 100 C | 943 ps; placed slack no worse than -47 ps | -287.6 ps after placement and bounded repair, TNS -703 ns (missed after three rounds); -208 ps and -421 ns for the RTL of eec2afa (r18), which this freeze has not regained (see below) | r20, commit 00253d3 |
 | Clock tree | macros at least 35 ps early at FF | 44.5 to 92.8 ps early; register latency 550 ps at SS, skew 176 ps; setup -274.8 ps (TNS -920 ns) and hold -89.5 ps after repair (placement parasitics) | r20, commit 00253d3 |
-| Routing | global route without overflow | 319 overflow after 30 iterations, 168 on M6; setup -1,829 ps and hold -334 ps on global-route parasitics; for the RTL of eec2afa 349 overflow, and the detailed route's first pass left 105,154 violations (r18) | r20, commit 00253d3 |
+| Routing | global route without overflow | 319 overflow after 30 iterations, 168 on M6; setup -1,829 ps and hold -334 ps on global-route parasitics; the detailed route's first pass left 104,672 violations; for the RTL of eec2afa 349 overflow and 105,154 (r18) | r20, commit 00253d3 |
 | Utilization | 52% of a 1.5:1 core | 51.94% at the floorplan, core 367.6 x 245.2 um; 55.5% after repair | r20, commit 00253d3 |
 | Static IR drop | at most 2% per rail | VDD 1.29%, VSS 1.29%, the flow's estimate at placement; not yet measured by the sign-off | r20 |
 | Withdrawn 256x256 macro | none instanced | none | `make check-withdrawn` |
